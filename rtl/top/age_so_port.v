@@ -1,0 +1,227 @@
+// ============================================================================
+// age_so_port.v : scale-out port credits, framing and receive buffer
+// ============================================================================
+module age_so_port (
+    input  wire         clk_link,
+    input  wire         rst_n,
+    input  wire         scan_en,
+
+    // Port pins, the send beat itself comes from the egress chain
+    input  wire         so_tx_credit,
+    input  wire         so_rx_valid,
+    input  wire         so_rx_last,
+    input  wire [255:0] so_rx_data,
+    output reg          so_rx_credit,
+    output reg          so_up,
+    input  wire         so_peer_up,
+
+    // Send side
+    output wire         send_enable,
+    output wire         credit_ok,
+    input  wire         credit_take,
+
+    // Receive side towards the writer
+    output wire         head_valid,
+    output wire         head_last,
+    output wire [2:0]   head_slice,
+    output wire [255:0] head_data,
+    input  wire         pop,
+    output wire         rx_drop,
+
+    // Events for the sequencer
+    output reg          rx_error,
+    output reg          peer_down
+);
+
+    // Link state
+    reg peer_up_q;
+    reg peer_up_last;
+    reg alive;
+
+    always @(posedge clk_link) begin
+        if (!rst_n) begin
+            so_up        <= 1'b0;
+            peer_up_q    <= 1'b0;
+            peer_up_last <= 1'b0;
+            peer_down    <= 1'b0;
+            alive        <= 1'b0;
+        end else begin
+            so_up        <= 1'b1;
+            peer_up_q    <= so_peer_up;
+            peer_up_last <= peer_up_q;
+            peer_down    <= so_up & peer_up_last & ~peer_up_q;
+            alive        <= so_up & peer_up_q;
+        end
+    end
+
+    assign send_enable = alive;
+
+    // Send credits, cleared while either end is down. The credit pin is
+    // counted at its first edge to keep the credit loop short.
+    reg  [7:0] credit_count;
+
+    wire [7:0] credit_up   = credit_count + 8'd1;
+    wire [7:0] credit_down = credit_count - 8'd1;
+
+    always @(posedge clk_link) begin
+        if (!rst_n) begin
+            credit_count <= 8'd0;
+        end else if (!alive) begin
+            credit_count <= 8'd0;
+        end else if (so_tx_credit && !credit_take) begin
+            credit_count <= credit_up;
+        end else if (credit_take && !so_tx_credit) begin
+            credit_count <= credit_down;
+        end
+    end
+
+    assign credit_ok = alive & (credit_count != 8'd0);
+
+    // Framing and credit check, one cycle behind the pins
+    reg        rx_valid_q;
+    reg        rx_last_q;
+    reg        written;
+    reg  [3:0] outstanding;
+    reg  [3:0] occupancy;
+    reg  [4:0] beat_count;
+    reg        at_last;
+    reg        no_credit;
+    reg  [2:0] shard_index;
+    reg        discard;
+
+    wire       beat      = rx_valid_q & alive;
+    wire       misframed = ~discard & (at_last != rx_last_q);
+    wire       error     = beat & (no_credit | misframed);
+    wire       consumed  = beat & ~no_credit;
+    wire [3:0] remaining = outstanding - {3'd0, consumed};
+    wire [4:0] held      = {1'b0, remaining} + {1'b0, occupancy} + {4'd0, written};
+    wire       grant     = alive & (held < 5'd8);
+
+    wire       discard_next = (beat & error) ? ~rx_last_q :
+                              (beat & rx_last_q) ? 1'b0 : discard;
+    wire [2:0] shard_next   = shard_index + {2'd0, beat & rx_last_q};
+
+    // Flags for the next beat are registered with the counts. A credit
+    // granted in this cycle is not yet at the pin, so the next beat may not
+    // use it.
+    wire [3:0] outstanding_next = remaining + {3'd0, grant};
+    wire [4:0] count_next       = ~beat ? beat_count :
+                                  (rx_last_q | error) ? 5'd0 :
+                                  discard ? beat_count : beat_count + 5'd1;
+
+    // A beat is written straight from the pins and checked a cycle later. A
+    // bad beat empties the buffer before the writer can take it, and a beat
+    // that arrives in that cycle becomes the first entry.
+    assign rx_drop = error | ~alive;
+
+    wire write = so_rx_valid & alive & ~discard_next;
+
+    always @(posedge clk_link) begin
+        if (!rst_n) begin
+            rx_valid_q   <= 1'b0;
+            so_rx_credit <= 1'b0;
+            rx_error     <= 1'b0;
+            outstanding  <= 4'd0;
+            no_credit    <= 1'b1;
+            beat_count   <= 5'd0;
+            at_last      <= 1'b0;
+            shard_index  <= 3'd0;
+            discard      <= 1'b0;
+        end else begin
+            rx_valid_q   <= so_rx_valid;
+            so_rx_credit <= grant;
+            rx_error     <= error;
+            if (!alive) begin
+                outstanding <= 4'd0;
+                no_credit   <= 1'b1;
+                beat_count  <= 5'd0;
+                at_last     <= 1'b0;
+                shard_index <= 3'd0;
+                discard     <= 1'b0;
+            end else begin
+                outstanding <= outstanding_next;
+                no_credit   <= (remaining == 4'd0);
+                beat_count  <= count_next;
+                at_last     <= (count_next == 5'd31);
+                shard_index <= shard_next;
+                discard     <= discard_next;
+            end
+        end
+        rx_last_q <= so_rx_last;
+    end
+
+    // Receive buffer, 8 beats. A beat is counted a cycle after it is written,
+    // so the pins reach only the write pointer and the entry enables, and
+    // the written flag covers it in between.
+    reg  [2:0] write_ptr;
+    reg  [7:0] read_select;
+
+    wire [2:0] write_index = rx_drop ? 3'd0 : write_ptr;
+    wire       filled      = (occupancy != 4'd0) | written;
+    wire       do_pop      = pop & filled;
+
+    always @(posedge clk_link) begin
+        if (!rst_n) begin
+            write_ptr   <= 3'd0;
+            read_select <= 8'd1;
+            occupancy   <= 4'd0;
+            written     <= 1'b0;
+        end else if (rx_drop) begin
+            write_ptr   <= {2'd0, write};
+            read_select <= 8'd1;
+            occupancy   <= 4'd0;
+            written     <= write;
+        end else begin
+            if (write) begin
+                write_ptr <= write_ptr + 3'd1;
+            end
+            if (do_pop) begin
+                read_select <= {read_select[6:0], read_select[7]};
+            end
+            occupancy <= occupancy + {3'd0, written} - {3'd0, do_pop};
+            written   <= write;
+        end
+    end
+
+    wire [2079:0] entries;
+
+    integer i;
+
+    genvar e;
+
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : g_entry
+            wire        entry_clk;
+            reg [259:0] value;
+
+            age_clock_gate u_gate (
+                .clk         (clk_link),
+                .enable      (write & (write_index == e)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                value <= {shard_next, so_rx_last, so_rx_data};
+            end
+
+            assign entries[e * 260 +: 260] = value;
+        end
+    endgenerate
+
+    // Head of the buffer, picked by a one-hot copy of the read pointer
+    reg [259:0] head;
+
+    always @(*) begin
+        head = 260'd0;
+        for (i = 0; i < 8; i = i + 1) begin
+            head = head | ({260{read_select[i]}} & entries[i * 260 +: 260]);
+        end
+    end
+
+    assign head_valid = filled;
+    assign head_slice = head[259:257];
+    assign head_last  = head[256];
+    assign head_data  = head[255:0];
+
+endmodule

@@ -1,5 +1,5 @@
 // ============================================================================
-// age_desc_queue.v : descriptor FIFO with gated storage
+// age_desc_queue.v : FIFO for descriptors, reports and beats
 // ============================================================================
 module age_desc_queue #(
     parameter WIDTH = 15,
@@ -18,8 +18,7 @@ module age_desc_queue #(
 );
 
     localparam POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
-    localparam [31:0]             LAST_WIDE  = DEPTH - 1;
-    localparam [POINTER_BITS-1:0] LAST_ENTRY = LAST_WIDE[POINTER_BITS-1:0];
+    localparam [POINTER_BITS-1:0] LAST_ENTRY = DEPTH[POINTER_BITS-1:0] - 1'b1;
 
     reg  [POINTER_BITS-1:0] read_pointer;
     reg  [POINTER_BITS-1:0] write_pointer;

@@ -98,15 +98,21 @@ module age_link_egress #(
 
     // The phase-2 test is registered. Two selections are at least a shard
     // apart, so only a descriptor pushed into an empty queue is seen a cycle
-    // later, as if it had reached the pins a cycle later.
+    // later, as if it had reached the pins a cycle later. The gap counts the
+    // phase-1 shards that leave while a descriptor is held, so shards that
+    // leave after the last phase-2 shard of an operation do not count
+    // towards the first one of the next.
     reg        remote_due;
     reg        remote_port;
+    reg        remote_held;
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
             remote_due  <= 1'b0;
             remote_port <= 1'b0;
+            remote_held <= 1'b0;
         end else begin
+            remote_held <= inter_not_empty && !inter_pop;
             remote_due  <= inter_not_empty && (since_remote >= inter_head[5:1]) && !inter_pop;
             if (inter_not_empty) begin
                 remote_port <= inter_head[0];
@@ -143,7 +149,7 @@ module age_link_egress #(
 
             if (choose_remote) begin
                 since_remote <= 5'd0;
-            end else if (choose_forward && (since_remote != 5'd31)) begin
+            end else if (choose_forward && remote_held && (since_remote != 5'd31)) begin
                 since_remote <= since_remote + 1'b1;
             end
 

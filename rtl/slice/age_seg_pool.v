@@ -27,29 +27,29 @@ module age_seg_pool (
     output reg  [1:0] remote_free
 );
 
-    localparam SHARED = 14;
-    localparam [SHARED-1:0] SHARED_ONE = 1;
+    localparam            POOL     = 14;
+    localparam [POOL-1:0] POOL_ONE = 1;
 
     // ------------------------------------------------------------------------
     // Phase-1 segments 0 to 13
     // ------------------------------------------------------------------------
-    reg  [SHARED-1:0] busy;
-    reg  [SHARED-1:0] staged;
-    reg  [SHARED-1:0] need_forward;
-    reg  [SHARED-1:0] need_send;
+    reg  [POOL-1:0] busy;
+    reg  [POOL-1:0] staged;
+    reg  [POOL-1:0] need_forward;
+    reg  [POOL-1:0] need_send;
 
     // Reserved segments never reach the staged, send or drop inputs
-    wire [SHARED-1:0] staged_select  = staged_valid ? (SHARED_ONE << staged_segment) : {SHARED{1'b0}};
+    wire [POOL-1:0] staged_select  = staged_valid ? (POOL_ONE << staged_segment) : {POOL{1'b0}};
     wire [15:0]       forward_select = forward_done ? (16'd1 << forward_segment)     : 16'd0;
-    wire [SHARED-1:0] send_select    = send_done    ? (SHARED_ONE << send_segment)   : {SHARED{1'b0}};
-    wire [SHARED-1:0] drop_select    = drop_valid   ? (SHARED_ONE << drop_segment)   : {SHARED{1'b0}};
+    wire [POOL-1:0] send_select    = send_done    ? (POOL_ONE << send_segment)   : {POOL{1'b0}};
+    wire [POOL-1:0] drop_select    = drop_valid   ? (POOL_ONE << drop_segment)   : {POOL{1'b0}};
 
-    wire [SHARED-1:0] need_forward_next = (staged_select & {SHARED{staged_forward}}) |
-                                          (need_forward & ~staged_select & ~forward_select[SHARED-1:0]);
-    wire [SHARED-1:0] need_send_next    = (staged_select & {SHARED{staged_send}}) |
+    wire [POOL-1:0] need_forward_next = (staged_select & {POOL{staged_forward}}) |
+                                          (need_forward & ~staged_select & ~forward_select[POOL-1:0]);
+    wire [POOL-1:0] need_send_next    = (staged_select & {POOL{staged_send}}) |
                                           (need_send & ~staged_select & ~send_select);
-    wire [SHARED-1:0] staged_now        = staged | staged_select;
-    wire [SHARED-1:0] release_now       = staged_now & ~need_forward_next & ~need_send_next;
+    wire [POOL-1:0] staged_now        = staged | staged_select;
+    wire [POOL-1:0] release_now       = staged_now & ~need_forward_next & ~need_send_next;
 
     // Lowest free segment
     reg  [3:0] lowest_free;
@@ -59,7 +59,7 @@ module age_seg_pool (
     always @(*) begin
         lowest_free = 4'd0;
         any_free    = 1'b0;
-        for (index = SHARED - 1; index >= 0; index = index - 1) begin
+        for (index = POOL - 1; index >= 0; index = index - 1) begin
             if (!busy[index]) begin
                 lowest_free = index[3:0];
                 any_free    = 1'b1;
@@ -68,14 +68,14 @@ module age_seg_pool (
     end
 
     wire              load_offer  = (!offer_valid || take) && any_free;
-    wire [SHARED-1:0] load_select = load_offer ? (SHARED_ONE << lowest_free) : {SHARED{1'b0}};
+    wire [POOL-1:0] load_select = load_offer ? (POOL_ONE << lowest_free) : {POOL{1'b0}};
 
     always @(posedge clk) begin
         if (!rst_n || flush) begin
-            busy         <= {SHARED{1'b0}};
-            staged       <= {SHARED{1'b0}};
-            need_forward <= {SHARED{1'b0}};
-            need_send    <= {SHARED{1'b0}};
+            busy         <= {POOL{1'b0}};
+            staged       <= {POOL{1'b0}};
+            need_forward <= {POOL{1'b0}};
+            need_send    <= {POOL{1'b0}};
             offer_valid  <= 1'b0;
         end else begin
             busy         <= (busy | load_select) & ~release_now & ~drop_select;

@@ -51,11 +51,10 @@ module age_slice #(
 );
 
     localparam        INGRESS_SKID_DEPTH = 5;
-    localparam        REMOTE_SKID_DEPTH  = 4;
+    localparam        REMOTE_SKID_DEPTH  = 5;
     localparam        EGRESS_SKID_DEPTH  = 4;
     localparam        EGRESS_BUFFER      = 8;
-    localparam [31:0] QUEUE_WIDE         = DESC_ENTRIES;
-    localparam [5:0]  QUEUE_LIMIT        = QUEUE_WIDE[5:0];
+    localparam [5:0]  QUEUE_LIMIT        = DESC_ENTRIES[5:0];
 
     wire clk = clk_link;
 

@@ -80,8 +80,13 @@ module age_staging_bank #(
     wire                    egress_second_ready;
     wire [EGRESS_WIDTH-1:0] egress_first;
     wire [EGRESS_WIDTH-1:0] egress_second;
-    wire [1:0]              remote_pop_count;
-    wire [1:0]              egress_pop_count;
+    wire [3:0]              remote_count_next;
+    wire                    ingress_go0;
+    wire                    ingress_go1;
+    wire                    remote_go0;
+    wire                    remote_go1;
+    wire                    egress_go0;
+    wire                    egress_go1;
 
     age_stream_skid #(
         .WIDTH (WRITE_WIDTH),
@@ -93,12 +98,14 @@ module age_staging_bank #(
         .clear        (flush),
         .push         (ingress_push),
         .push_data    (ingress_entry),
-        .pop_count    (ingress_pop_count),
+        .pop_first    (ingress_go0),
+        .pop_second   (ingress_go1),
         .first_valid  (ingress_first_valid),
         .first_data   (ingress_first),
         .second_valid (ingress_second_valid),
         .second_data  (ingress_second),
-        .count        (ingress_count)
+        .count        (ingress_count),
+        .count_next   ()
     );
 
     age_stream_skid #(
@@ -111,12 +118,14 @@ module age_staging_bank #(
         .clear        (flush),
         .push         (remote_push),
         .push_data    (remote_entry),
-        .pop_count    (remote_pop_count),
+        .pop_first    (remote_go0),
+        .pop_second   (remote_go1),
         .first_valid  (remote_first_valid),
         .first_data   (remote_first),
         .second_valid (remote_second_valid),
         .second_data  (remote_second),
-        .count        ()
+        .count        (),
+        .count_next   (remote_count_next)
     );
 
     age_stream_skid #(
@@ -129,12 +138,14 @@ module age_staging_bank #(
         .clear        (flush),
         .push         (egress_push),
         .push_data    (egress_entry),
-        .pop_count    (egress_pop_count),
+        .pop_first    (egress_go0),
+        .pop_second   (egress_go1),
         .first_valid  (egress_first_ready),
         .first_data   (egress_first),
         .second_valid (egress_second_ready),
         .second_data  (egress_second),
-        .count        (egress_count)
+        .count        (egress_count),
+        .count_next   ()
     );
 
     // ------------------------------------------------------------------------
@@ -160,16 +171,29 @@ module age_staging_bank #(
     // so each arbiter is a flat function of registered requests. The second
     // entry of a stream issues only with its first, to keep each stream in
     // order. The crossbar read leads, then the ingress write, whose skid has
-    // the least room, then the egress read. The crossbar write comes last
-    // because it runs at about half rate and catches up easily, while a
-    // full-rate stream held behind it would stay behind.
+    // the least room, then the egress read. The crossbar write usually comes
+    // last, because at about half rate it catches up easily while a full-rate
+    // stream held behind it would stay behind. It has no backpressure, so
+    // once three of its entries wait it moves up behind the crossbar read.
+    reg        remote_urgent;
+
+    always @(posedge clk) begin
+        if (!rst_n || flush) begin
+            remote_urgent <= 1'b0;
+        end else begin
+            remote_urgent <= (remote_count_next >= 4'd3);
+        end
+    end
+
     wire [7:0] egress_banks   = egress_banks0  | egress_banks1;
     wire [7:0] ingress_banks  = ingress_banks0 | ingress_banks1;
-    wire [7:0] mask_ingress0  = crossbar_banks;
-    wire [7:0] mask_ingress1  = crossbar_banks | ingress_banks0;
-    wire [7:0] mask_egress0   = crossbar_banks | ingress_banks;
+    wire [7:0] remote_banks   = remote_banks0  | remote_banks1;
+    wire [7:0] remote_before  = remote_urgent ? remote_banks : 8'b0;
+    wire [7:0] mask_ingress0  = crossbar_banks | remote_before;
+    wire [7:0] mask_ingress1  = mask_ingress0  | ingress_banks0;
+    wire [7:0] mask_egress0   = mask_ingress0  | ingress_banks;
     wire [7:0] mask_egress1   = mask_egress0   | egress_banks0;
-    wire [7:0] mask_remote0   = mask_egress0   | egress_banks;
+    wire [7:0] mask_remote0   = remote_urgent  ? crossbar_banks : (crossbar_banks | ingress_banks | egress_banks);
     wire [7:0] mask_remote1   = mask_remote0   | remote_banks0;
 
     // Write data reaches the banks in an even and an odd lane, so each bank
@@ -187,15 +211,13 @@ module age_staging_bank #(
     wire [BANK_WIDTH-1:0] remote_even_lane  = remote_first_odd  ? remote_second[BANK_WIDTH-1:0]  : remote_first[BANK_WIDTH-1:0];
     wire [BANK_WIDTH-1:0] remote_odd_lane   = remote_first_odd  ? remote_first[BANK_WIDTH-1:0]   : remote_second[BANK_WIDTH-1:0];
 
-    wire egress_go0  = egress_first_ready  && !(|(egress_banks0  & mask_egress0));
-    wire egress_go1  = egress_go0  && egress_second_ready  && !(|(egress_banks1  & mask_egress1));
-    wire ingress_go0 = ingress_first_valid && !(|(ingress_banks0 & mask_ingress0));
-    wire ingress_go1 = ingress_go0 && ingress_second_valid && !(|(ingress_banks1 & mask_ingress1)) && ingress_pair;
-    wire remote_go0  = remote_first_valid  && !(|(remote_banks0  & mask_remote0));
-    wire remote_go1  = remote_go0  && remote_second_valid  && !(|(remote_banks1  & mask_remote1)) && remote_pair;
+    assign egress_go0  = egress_first_ready  && !(|(egress_banks0  & mask_egress0));
+    assign egress_go1  = egress_go0  && egress_second_ready  && !(|(egress_banks1  & mask_egress1));
+    assign ingress_go0 = ingress_first_valid && !(|(ingress_banks0 & mask_ingress0));
+    assign ingress_go1 = ingress_go0 && ingress_second_valid && !(|(ingress_banks1 & mask_ingress1)) && ingress_pair;
+    assign remote_go0  = remote_first_valid  && !(|(remote_banks0  & mask_remote0));
+    assign remote_go1  = remote_go0  && remote_second_valid  && !(|(remote_banks1  & mask_remote1)) && remote_pair;
 
-    assign remote_pop_count  = {remote_go1,  remote_go0  && !remote_go1};
-    assign egress_pop_count  = {egress_go1,  egress_go0  && !egress_go1};
     assign ingress_pop_count = {ingress_go1, ingress_go0 && !ingress_go1};
 
     // ------------------------------------------------------------------------
@@ -208,6 +230,8 @@ module age_staging_bank #(
     wire [BANK_WIDTH-1:0] bank_read    [0:BANK_COUNT-1];
     wire [WORD_BITS-1:0]  egress_word  [0:BANK_COUNT-1];
     wire [WORD_BITS-1:0]  ingress_word [0:BANK_COUNT-1];
+    wire [WORD_BITS-1:0]  remote_word  [0:BANK_COUNT-1];
+    wire [BANK_COUNT-1:0] remote_leads;
 
     genvar bank;
     generate
@@ -224,17 +248,20 @@ module age_staging_bank #(
             assign egress_word[bank]  = egress_banks0[bank]  ? egress_word0  : egress_word1;
             assign ingress_word[bank] = ingress_banks0[bank] ? ingress_word0 : ingress_word1;
 
+            assign remote_word[bank]  = remote_banks0[bank]  ? remote_word0  : remote_word1;
+            assign remote_leads[bank] = remote_urgent && remote_banks[bank];
+
             assign bank_address[bank] = crossbar_banks[bank] ? crossbar_word      :
+                                        remote_leads[bank]   ? remote_word[bank]  :
                                         ingress_banks[bank]  ? ingress_word[bank] :
                                         egress_banks[bank]   ? egress_word[bank]  :
-                                        remote_banks0[bank]  ? remote_word0       :
-                                                               remote_word1;
+                                                               remote_word[bank];
 
             // Write data ignores reads, which leave it unused
             if (bank % 2 == 1) begin : odd
-                assign bank_data[bank] = ingress_banks[bank] ? ingress_odd_lane : remote_odd_lane;
+                assign bank_data[bank] = (ingress_banks[bank] && !remote_leads[bank]) ? ingress_odd_lane : remote_odd_lane;
             end else begin : even
-                assign bank_data[bank] = ingress_banks[bank] ? ingress_even_lane : remote_even_lane;
+                assign bank_data[bank] = (ingress_banks[bank] && !remote_leads[bank]) ? ingress_even_lane : remote_even_lane;
             end
         end
     endgenerate

@@ -11,12 +11,14 @@ module age_stream_skid #(
     input  wire             clear,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
-    input  wire [1:0]       pop_count,
+    input  wire             pop_first,
+    input  wire             pop_second,
     output wire             first_valid,
     output wire [WIDTH-1:0] first_data,
     output wire             second_valid,
     output wire [WIDTH-1:0] second_data,
-    output reg  [3:0]       count
+    output reg  [3:0]       count,
+    output wire [3:0]       count_next
 );
 
     reg  [DEPTH-1:0]           occupied;
@@ -25,19 +27,20 @@ module age_stream_skid #(
     wire [WIDTH*(DEPTH+2)-1:0] extended;
     wire                       shifting;
 
-    assign occupied_shifted = pop_count[1] ? (occupied >> 2) :
-                              pop_count[0] ? (occupied >> 1) :
-                                             occupied;
+    // pop_second is only ever set with pop_first
+    assign occupied_shifted = pop_second ? (occupied >> 2) :
+                              pop_first  ? (occupied >> 1) :
+                                           occupied;
     assign occupied_next    = occupied_shifted | (push ? {occupied_shifted[DEPTH-2:0], 1'b1} : {DEPTH{1'b0}});
-    assign shifting         = (pop_count != 2'd0);
+    assign shifting         = pop_first;
 
     // Occupancy, kept as a thermometer and as a count
     wire [3:0] count_up    = count + 4'd1;
     wire [3:0] count_down1 = count - 4'd1;
     wire [3:0] count_down2 = count - 4'd2;
-    wire [3:0] count_next  = pop_count[1] ? (push ? count_down1 : count_down2) :
-                             pop_count[0] ? (push ? count       : count_down1) :
-                                            (push ? count_up    : count);
+    assign count_next = pop_second ? (push ? count_down1 : count_down2) :
+                        pop_first  ? (push ? count       : count_down1) :
+                                     (push ? count_up    : count);
 
     always @(posedge clk) begin
         if (!rst_n || clear) begin
@@ -56,16 +59,13 @@ module age_stream_skid #(
     generate
         for (index = 0; index < DEPTH; index = index + 1) begin : entry
             wire             entry_clk;
-            wire             keep_shifted;
             wire             load_push;
-            wire [WIDTH-1:0] shifted_data;
             wire [WIDTH-1:0] next_data;
             reg  [WIDTH-1:0] value;
 
-            assign keep_shifted = occupied_shifted[index];
-            assign shifted_data = pop_count[1] ? extended[(index+2)*WIDTH +: WIDTH] :
-                                                 extended[(index+1)*WIDTH +: WIDTH];
-            assign next_data    = keep_shifted ? shifted_data : push_data;
+            assign next_data = !occupied_shifted[index] ? push_data :
+                               pop_second               ? extended[(index+2)*WIDTH +: WIDTH] :
+                                                          extended[(index+1)*WIDTH +: WIDTH];
 
             if (index == 0) begin : head
                 assign load_push = push && !occupied_shifted[0];

@@ -280,8 +280,10 @@ for a few clk_fab cycles. The following table gives the map.
 Offset   Name         Type  Fields
 =======  ===========  ====  ====================================================
 0x000    ID           RO    0x41474531
-0x004    FAB_STATUS   RO    [0] LINK_READY: link domain out of reset and its
-                            handshake clear
+0x004    FAB_STATUS   RW    [0] LINK_READY (read only): link domain out of
+                            reset and its handshake clear, [1] OP_CUT (write
+                            1 to clear): an operation was running when the
+                            link domain entered reset
 0x010    CTRL         RW    [0] START (write 1; reads 0), [1] ABORT (write 1;
                             reads 0), [2] RX_ENABLE
 0x014    STATUS       RO    [0] BUSY, [1] DONE, [2] ABORTED, [15:8] framing
@@ -299,7 +301,9 @@ Every RW register resets to 0. An operation takes the values of BLOCKS,
 FWD_MASK, SEND and REMOTE at START, so a write to them during an operation is
 accepted and takes effect at the next START. START while BUSY is ignored.
 ABORT while idle is ignored. STATUS bits DONE, ABORTED and the framing errors
-clear at START.
+clear at START. A link reset clears STATUS with the rest of the link domain,
+so an operation that the reset cuts is reported in FAB_STATUS.OP_CUT, which
+only ``ahb_hresetn`` or a write of 1 clears.
 
 For block b (0 to BLOCKS-1) on ring j, the sequencer pushes an intra
 descriptor with tag 4j + (b mod 4), ``fwd`` = FWD_MASK, ``send`` = 1 when

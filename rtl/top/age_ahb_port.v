@@ -25,6 +25,7 @@ module age_ahb_port (
     output reg  [31:0] req_wdata,
     input  wire        ack_toggle,
     input  wire        link_ready,
+    input  wire        link_busy,
     input  wire [31:0] link_rdata
 );
 
@@ -42,6 +43,7 @@ module age_ahb_port (
     // Acknowledge and ready crossings
     wire ack_sync;
     wire ready_sync;
+    wire busy_sync;
     reg  ack_seen;
 
     age_sync_bit #(
@@ -60,6 +62,15 @@ module age_ahb_port (
         .rst_n (hs_rst_n),
         .d     (link_ready),
         .q     (ready_sync)
+    );
+
+    age_sync_bit #(
+        .RESET_VALUE (1'b0)
+    ) u_sync_busy (
+        .clk   (clk_fab),
+        .rst_n (ahb_hresetn),
+        .d     (link_busy),
+        .q     (busy_sync)
     );
 
     // The acknowledge takes one stage more than the link reset, so a link
@@ -84,6 +95,35 @@ module age_ahb_port (
 
     reg [2:0] state;
 
+    // Operation cut by a link reset
+    // The link reset clears STATUS, so the cut is kept here. The raw reset
+    // reaches this clock two stages after its assertion, ahead of the busy
+    // flag that the reset clears, so the last busy value seen while the link
+    // was usable tells whether an operation was running.
+    reg busy_last;
+    reg op_cut;
+    reg status_write;
+
+    always @(posedge clk_fab) begin
+        if (!ahb_hresetn) begin
+            busy_last    <= 1'b0;
+            op_cut       <= 1'b0;
+            status_write <= 1'b0;
+        end else begin
+            status_write <= accept & fab_reg & size_ok & ahb_hwrite & (word == 4'd1) & ahb_hreadyout;
+
+            if (link_usable) begin
+                busy_last <= busy_sync;
+            end
+
+            if (busy_last & !link_usable) begin
+                op_cut <= 1'b1;
+            end else if (status_write & ahb_hwdata[1]) begin
+                op_cut <= 1'b0;
+            end
+        end
+    end
+
     always @(posedge clk_fab) begin
         if (!ahb_hresetn) begin
             state      <= ST_IDLE;
@@ -103,7 +143,7 @@ module age_ahb_port (
                             if (word == 4'd0) begin
                                 ahb_hrdata <= ID_VALUE;
                             end else begin
-                                ahb_hrdata <= {31'd0, link_usable};
+                                ahb_hrdata <= {30'd0, op_cut, link_usable};
                             end
                         end else if (!link_usable) begin
                             state <= ST_ERR1;

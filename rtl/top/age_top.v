@@ -182,6 +182,7 @@ module age_top (
     wire [31:0] req_wdata;
     wire        ack_toggle;
     wire        link_ready;
+    wire        busy;
     wire [31:0] link_rdata;
 
     age_ahb_port u_ahb (
@@ -204,6 +205,7 @@ module age_top (
         .req_wdata      (req_wdata),
         .ack_toggle     (ack_toggle),
         .link_ready     (link_ready),
+        .link_busy      (busy),
         .link_rdata     (link_rdata)
     );
 
@@ -219,7 +221,6 @@ module age_top (
     wire [4:0]  remote_gap;
     wire        first_port;
     wire        alternate;
-    wire        busy;
     wire        done;
     wire        aborted;
     wire [7:0]  link_errors;

@@ -73,8 +73,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=registers",
+      "+test=resets",
+      "+test=handshake",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=reserve",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/age_ref_model.sv",

@@ -1,0 +1,748 @@
+// ============================================================================
+// age_tb_tests.svh : test sequences of the top-level testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+  function automatic age_config workload_config(int blocks);
+    age_config c;
+    c = new();
+    c.blocks       = blocks;
+    c.fwd_mask     = 8'h7F;
+    c.period_log2  = 2'd3;
+    c.send_enable  = 1'b1;
+    c.port_map     = 8'hAA;
+    c.remote_count = blocks;
+    c.remote_gap   = 7;
+    c.first_port   = 1'b0;
+    c.alternate    = 1'b1;
+    return c;
+  endfunction
+
+  function automatic age_config small_config(int blocks, int remotes, int gap, bit first_port = 1'b0,
+                                             bit alternate = 1'b1);
+    age_config c;
+    c = new();
+    c.blocks       = blocks;
+    c.fwd_mask     = 8'hFF;
+    c.period_log2  = 2'd1;
+    c.send_enable  = 1'b1;
+    c.port_map     = 8'hAA;
+    c.remote_count = remotes;
+    c.remote_gap   = gap;
+    c.first_port   = first_port;
+    c.alternate    = alternate;
+    return c;
+  endfunction
+
+  task automatic wait_until_ingress(int ring, int index, int limit = 20000);
+    longint deadline;
+    deadline = link_cycle + limit;
+    while ((ingress_index[ring] < index) && (link_cycle < deadline)) wait_link(1);
+    if (ingress_index[ring] < index) begin
+      fail($sformatf("link %0d ingress did not reach beat %0d%s", ring, index, progress_text()));
+    end
+  endtask
+
+  task automatic expect_status(logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] status;
+    read_status(status);
+    if ((status & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: STATUS 0x%08h, expected 0x%08h under mask 0x%08h", what, status, expected, mask));
+    end
+  endtask
+
+  // ==========================================================================
+  // Workload
+  // ==========================================================================
+  task automatic test_workload();
+    age_config c;
+    int        blocks;
+    blocks = 100;
+    void'($value$plusargs("blocks=%d", blocks));
+    c = workload_config(blocks);
+    peer_tx_interval = BLOCK_BEATS;
+    begin_operation(c);
+    finish_operation(blocks * BLOCK_BEATS + 20000);
+    report_throughput(blocks);
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  task automatic test_registers();
+    logic [11:0] read_write [5];
+    logic [11:0] read_only  [4];
+    logic [31:0] read_only_value [4];
+    logic [11:0] unmapped [12];
+    logic [31:0] patterns [4];
+    logic [2:0]  sizes [4];
+    logic [31:0] data;
+    int          response;
+    age_config   first;
+    age_config   second;
+    age_config   third;
+    age_config   fourth;
+
+    read_write      = '{REG_CTRL, REG_BLOCKS, REG_FWD_MASK, REG_SEND, REG_REMOTE};
+    read_only       = '{REG_ID, REG_STATUS, REG_RELEASED, REG_SENT};
+    read_only_value = '{ID_VALUE, 32'h0, 32'h0, 32'h0};
+    unmapped        = '{12'h008, 12'h00C, 12'h030, 12'h034, 12'h0FC, 12'h400,
+                        12'hFFC, 12'h019, 12'h01A, 12'h01B, 12'h001, 12'h006};
+    patterns        = '{32'hFFFF_FFFF, 32'h5A5A_A5A5, 32'h1234_5678, 32'h0000_0000};
+    sizes           = '{3'b000, 3'b001, 3'b011, 3'b100};
+
+    // reset values
+    check_reset_values("after reset");
+
+    // read-write registers keep their fields only
+    foreach (read_write[i]) begin
+      foreach (patterns[k]) begin
+        logic [31:0] value;
+        value = patterns[k];
+        if (read_write[i] == REG_CTRL) value = value & ~(CTRL_START | CTRL_ABORT);
+        reg_write_ok(read_write[i], value);
+        reg_check(read_write[i], value & register_write_mask(read_write[i]), "read-back");
+      end
+    end
+
+    // read-only registers ignore writes
+    foreach (read_only[i]) begin
+      reg_write(read_only[i], 32'hFFFF_FFFF, response);
+      reg_check(read_only[i], read_only_value[i], "read-only register after a write");
+    end
+
+    // FAB_STATUS: LINK_READY read only, OP_CUT cleared by a write of 1
+    reg_write_ok(REG_FAB_STATUS, ~FAB_OP_CUT);
+    reg_check(REG_FAB_STATUS, FAB_LINK_READY, "FAB_STATUS after a write of 0 to OP_CUT");
+    reg_write_ok(REG_FAB_STATUS, 32'hFFFF_FFFF);
+    reg_check(REG_FAB_STATUS, FAB_LINK_READY, "FAB_STATUS after a write of 1 to OP_CUT");
+
+    // unmapped addresses, unaligned addresses and wrong sizes
+    reg_write_ok(REG_BLOCKS, 32'h0000_00AB);
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data, response);
+      if (response != RESP_ERROR) fail($sformatf("read of 0x%03h: %s, expected ERROR", unmapped[i], response_text(response)));
+      reg_write(unmapped[i], 32'h0000_FFFF, response);
+      if (response != RESP_ERROR) fail($sformatf("write to 0x%03h: %s, expected ERROR", unmapped[i], response_text(response)));
+    end
+    foreach (sizes[i]) begin
+      reg_access(1'b0, REG_BLOCKS, 32'h0, data, response, sizes[i]);
+      if (response != RESP_ERROR) fail($sformatf("read of size %0d: %s, expected ERROR", sizes[i], response_text(response)));
+      reg_access(1'b1, REG_BLOCKS, 32'h1111, data, response, sizes[i]);
+      if (response != RESP_ERROR) fail($sformatf("write of size %0d: %s, expected ERROR", sizes[i], response_text(response)));
+      reg_access(1'b0, REG_ID, 32'h0, data, response, sizes[i]);
+      if (response != RESP_ERROR) fail($sformatf("ID read of size %0d: %s, expected ERROR", sizes[i], response_text(response)));
+    end
+    reg_check(REG_BLOCKS, 32'h0000_00AB, "BLOCKS after refused writes");
+    for (int i = 0; i < 5; i++) begin
+      if (read_write[i] != REG_BLOCKS) reg_check(read_write[i], 32'h0, "register after refused writes");
+    end
+
+    // back-to-back transfers, with idle, busy and unselected ones among them
+    ahb_requests.delete();
+    ahb_requests.push_back(request_of(1'b1, REG_BLOCKS, 32'h0000_1234));
+    ahb_requests.push_back(request_of(1'b0, REG_BLOCKS, 32'h0));
+    ahb_requests.push_back(request_of(1'b0, REG_ID, 32'h0));
+    ahb_requests.push_back(request_of(1'b1, REG_FWD_MASK, 32'h0000_003C));
+    ahb_requests.push_back(request_of(1'b0, 12'h008, 32'h0));
+    ahb_requests.push_back(request_of(1'b0, REG_FWD_MASK, 32'h0));
+    ahb_requests.push_back(request_of(1'b1, REG_BLOCKS, 32'h0000_7777, SIZE_WORD, TRANS_IDLE));
+    ahb_requests.push_back(request_of(1'b1, REG_BLOCKS, 32'h0000_7778, SIZE_WORD, TRANS_BUSY));
+    ahb_requests.push_back(request_of(1'b1, REG_BLOCKS, 32'h0000_7779, SIZE_WORD, TRANS_NONSEQ, 1'b0));
+    ahb_requests.push_back(request_of(1'b0, REG_BLOCKS, 32'h0));
+    ahb_requests.push_back(request_of(1'b1, REG_SEND, 32'h0000_AA13));
+    ahb_requests.push_back(request_of(1'b1, REG_SEND, 32'h0000_0010));
+    ahb_requests.push_back(request_of(1'b0, REG_SEND, 32'h0));
+    ahb_run();
+    begin
+      int          expected_resp [13];
+      logic [31:0] expected_data [13];
+      bit          data_checked  [13];
+      expected_resp = '{RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_ERROR, RESP_OKAY, RESP_OKAY,
+                        RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_OKAY, RESP_OKAY};
+      expected_data = '{32'h0, 32'h1234, ID_VALUE, 32'h0, 32'h0, 32'h3C, 32'h0,
+                        32'h0, 32'h0, 32'h1234, 32'h0, 32'h0, 32'h10};
+      data_checked  = '{0, 1, 1, 0, 0, 1, 0, 0, 0, 1, 0, 0, 1};
+      for (int i = 0; i < 13; i++) begin
+        if (ahb_result_resp[i] != expected_resp[i]) begin
+          fail($sformatf("back-to-back transfer %0d: %s, expected %s", i, response_text(ahb_result_resp[i]),
+                         response_text(expected_resp[i])));
+        end
+        if (data_checked[i] && (ahb_result_data[i] !== expected_data[i])) begin
+          fail($sformatf("back-to-back transfer %0d read 0x%08h, expected 0x%08h", i, ahb_result_data[i],
+                         expected_data[i]));
+        end
+      end
+      for (int i = 6; i < 9; i++) begin
+        if (ahb_result_waits[i] != 0) fail($sformatf("transfer %0d with no access had %0d wait states", i, ahb_result_waits[i]));
+      end
+    end
+
+    // link-domain registers answer ERROR during the link reset
+    sync_link();
+    rst_link_n = 1'b0;
+    wait_fab(6);
+    foreach (read_write[i]) begin
+      reg_read(read_write[i], data, response);
+      if (response != RESP_ERROR) fail($sformatf("read of 0x%03h in the link reset: %s", read_write[i], response_text(response)));
+    end
+    for (int i = 1; i < 4; i++) begin
+      reg_read(read_only[i], data, response);
+      if (response != RESP_ERROR) fail($sformatf("read of 0x%03h in the link reset: %s", read_only[i], response_text(response)));
+    end
+    reg_write(REG_BLOCKS, 32'h5, response);
+    if (response != RESP_ERROR) fail($sformatf("write of BLOCKS in the link reset: %s", response_text(response)));
+    reg_write(REG_CTRL, CTRL_START | CTRL_RX_ENABLE, response);
+    if (response != RESP_ERROR) fail($sformatf("write of CTRL in the link reset: %s", response_text(response)));
+    reg_check(REG_ID, ID_VALUE, "ID in the link reset");
+    reg_check(REG_FAB_STATUS, 32'h0, "FAB_STATUS in the link reset");
+    rst_link_n = 1'b1;
+    after_link_reset("register test");
+    check_reset_values("after a long link reset");
+
+    // writes during an operation and START while busy
+    first = small_config(4, 4, 5);
+    first.port_map = 8'h0F;
+    begin_operation(first);
+    wait_link(400);
+    expect_status(STATUS_BUSY, 32'h0003_FF07, "during an operation");
+    second = small_config(2, 1, 2, 1'b1, 1'b0);
+    second.fwd_mask    = 8'h0F;
+    second.send_enable = 1'b0;
+    program_operation(second);
+    reg_write_ok(REG_CTRL, CTRL_RX_ENABLE | CTRL_START);
+    reg_check(REG_BLOCKS, 32'(second.blocks), "BLOCKS written during an operation");
+    reg_check(REG_FWD_MASK, 32'(second.fwd_mask), "FWD_MASK written during an operation");
+    reg_check(REG_SEND, second.send_word(), "SEND written during an operation");
+    reg_check(REG_REMOTE, second.remote_word(), "REMOTE written during an operation");
+    reg_check(REG_CTRL, CTRL_RX_ENABLE, "CTRL during an operation");
+    expect_status(STATUS_BUSY, 32'h0003_FF07, "after START while busy");
+    finish_operation();
+
+    // ABORT while idle
+    reg_write_ok(REG_CTRL, CTRL_RX_ENABLE | CTRL_ABORT);
+    expect_status(STATUS_DONE, 32'h0003_FF07, "after ABORT while idle");
+    reg_check(REG_CTRL, CTRL_RX_ENABLE, "CTRL after ABORT");
+
+    // the next START takes the values written during the operation
+    begin_operation(second, 1'b0);
+    expect_status(STATUS_BUSY, 32'h0003_FF07, "DONE clears at START");
+    finish_operation();
+
+    // ABORT during an operation
+    third = small_config(5, 6, 4);
+    begin_operation(third);
+    wait_link(700);
+    reg_write_ok(REG_CTRL, CTRL_RX_ENABLE | CTRL_ABORT);
+    wait_status(STATUS_ABORTED, 400, data);
+    if (data !== STATUS_ABORTED) fail($sformatf("STATUS 0x%08h after ABORT, expected ABORTED alone", data));
+    quiesce_after_abort();
+
+    // ABORTED clears at START
+    fourth = small_config(2, 2, 3);
+    begin_operation(fourth);
+    expect_status(STATUS_BUSY, 32'h0003_FF07, "ABORTED clears at START");
+    finish_operation();
+  endtask
+
+  // ==========================================================================
+  // Resets in mid-traffic
+  // ==========================================================================
+  task automatic link_reset_mid_traffic(int beat, bit with_fabric);
+    age_config c;
+    logic [31:0] data;
+    string       when;
+    if (with_fabric) when = $sformatf("link and fabric reset at beat %0d of a shard", beat);
+    else when = $sformatf("link reset at beat %0d of a shard", beat);
+    c = small_config(2, 2, 6);
+    begin_operation(c);
+    wait_until_ingress(2, BLOCK_BEATS + 3 * SHARD_BEATS + beat);
+    #(0.05 + 0.11 * (beat % 7));
+    if (with_fabric) begin
+      fork
+        link_reset_pulse();
+        fab_reset_pulse(FAB_RESET_FAB_CYCLES, 1'b1);
+      join
+    end else begin
+      link_reset_pulse();
+    end
+    $display("[%0t] %s", $time, when);
+
+    // the neighbours finish their shards and stop, the peer stops sending
+    sync_link();
+    egress_active = 1'b0;
+    sends_active  = 1'b0;
+    for (int j = 0; j < RINGS; j++) begin
+      if (ingress_mode[j] == MODE_OPERATION) ingress_mode[j] = MODE_FINISH;
+    end
+    for (int p = 0; p < PORTS; p++) peer_tx_enable[p] = 1'b0;
+    after_link_reset(when);
+
+    // The cut operation is reported in OP_CUT. With the fabric reset at the
+    // same time either value is accepted, since that reset also clears it.
+    op_cut_expected = !with_fabric;
+    op_cut_either   = with_fabric;
+
+    // the disarmed ingress takes and drops every beat
+    sync_link();
+    ingress_mode[5] = MODE_JUNK;
+    junk_left[5]    = 2 * SHARD_BEATS;
+    junk_index[5]   = 0;
+    for (int i = 0; i < 60 && !ingress_quiet(); i++) wait_link(10);
+    if (!ingress_quiet()) fail($sformatf("%s: the disarmed ingress stopped taking beats%s", when, progress_text()));
+    check_reset_values(when);
+    reg_write_ok(REG_FAB_STATUS, ~FAB_OP_CUT);
+    check_reset_values({when, ", OP_CUT kept by a write of 0"});
+    reg_write_ok(REG_FAB_STATUS, FAB_OP_CUT);
+    op_cut_expected = 1'b0;
+    op_cut_either   = 1'b0;
+    check_reset_values({when, ", OP_CUT cleared"});
+
+    // the engine grants its whole receive buffer again
+    wait_link(64);
+    for (int p = 0; p < PORTS; p++) begin
+      if (peer_tx_credit[p] != RECEIVE_BUFFER_BEATS) begin
+        fail($sformatf("%s: port %0d granted %0d credits after the reset", when, p, peer_tx_credit[p]));
+      end
+    end
+  endtask
+
+  task automatic test_resets();
+    age_config c;
+    int        beats [5];
+    beats = '{0, 1, 14, 30, 31};
+
+    // link reset alone at several beats of a shard
+    foreach (beats[i]) link_reset_mid_traffic(beats[i], 1'b0);
+
+    // fabric reset alone in mid-traffic: the operation goes on
+    c = small_config(2, 2, 6);
+    begin_operation(c);
+    wait_until_ingress(0, BLOCK_BEATS + 40);
+    fab_reset_pulse(FAB_RESET_FAB_CYCLES, 1'b1);
+    wait_link_ready();
+    reg_check(REG_BLOCKS, 32'(c.blocks), "BLOCKS after the fabric reset");
+    finish_operation();
+
+    // both resets together in mid-traffic
+    link_reset_mid_traffic(17, 1'b1);
+
+    // recovery
+    c = small_config(1, 1, 5, 1'b1);
+    begin_operation(c);
+    finish_operation();
+  endtask
+
+  // ==========================================================================
+  // Resets in each cycle of a register transfer
+  // ==========================================================================
+  localparam int KIND_FABRIC = 0;
+  localparam int KIND_LINK   = 1;
+  localparam int KIND_BOTH   = 2;
+
+  // The write is posted on falling clk_fab edge 0 and its address phase is
+  // sampled on the second rising edge after it. A fabric reset requested on
+  // falling edge n is sampled on rising edge n + 2, so edges = 0 puts it on
+  // the address phase.
+  task automatic reset_at_fab_edge(int kind, int edges);
+    logic [31:0] data;
+    int          response;
+    @(negedge clk_fab);
+    repeat (edges) @(negedge clk_fab);
+    if (kind != KIND_FABRIC) begin
+      fork
+        link_reset_pulse();
+      join_none
+    end
+    if (kind != KIND_LINK) begin
+      fab_reset_length  = FAB_RESET_FAB_CYCLES;
+      fab_reset_request = 1'b1;
+      @(posedge clk_fab);
+
+      // posted during the reset, so it runs in the first cycle after it
+      reg_read(REG_ID, data, response);
+      if ((response != RESP_OKAY) || (data !== ID_VALUE)) begin
+        fail($sformatf("ID read in the first cycle after the fabric reset: %s 0x%08h", response_text(response), data));
+      end
+    end
+    if (kind != KIND_FABRIC) begin
+      wait (rst_link_n === 1'b0);
+      wait (rst_link_n === 1'b1);
+    end
+  endtask
+
+  task automatic handshake_case(int kind, int edges);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] later_value;
+    logic [31:0] data;
+    logic [31:0] seen;
+    int          response;
+    int          id_response;
+    string       when;
+
+    old_value   = 32'h0100 + 32'(edges) + 32'(kind) * 32'h1000;
+    new_value   = 32'h0200 + 32'(edges) + 32'(kind) * 32'h1000;
+    later_value = 32'h0300 + 32'(edges) + 32'(kind) * 32'h1000;
+    case (kind)
+      KIND_FABRIC: when = $sformatf("fabric reset at edge %0d of a BLOCKS write", edges);
+      KIND_LINK:   when = $sformatf("link reset at edge %0d of a BLOCKS write", edges);
+      default:     when = $sformatf("link and fabric reset at edge %0d of a BLOCKS write", edges);
+    endcase
+    reg_write_ok(REG_BLOCKS, old_value);
+
+    response = RESP_CUT;
+    fork
+      reg_write(REG_BLOCKS, new_value, response);
+      reset_at_fab_edge(kind, edges);
+    join
+
+    if (kind == KIND_LINK) begin
+      // access in the first cycle after the reset ends
+      reg_read(REG_STATUS, data, id_response);
+      if ((id_response == RESP_OKAY) && (data !== 32'h0)) begin
+        fail($sformatf("%s: STATUS read 0x%08h right after the reset", when, data));
+      end
+    end
+    wait_link_ready();
+    if ((kind == KIND_FABRIC) && (response == RESP_OKAY)) begin
+      reg_check(REG_BLOCKS, new_value, {when, ", write answered OKAY"});
+    end
+
+    reg_read_ok(REG_BLOCKS, seen);
+    if (kind == KIND_FABRIC) begin
+      if ((seen !== old_value) && (seen !== new_value)) begin
+        fail($sformatf("%s: BLOCKS 0x%08h is neither the old nor the new value", when, seen));
+      end
+    end else if (seen !== 32'h0) begin
+      fail($sformatf("%s: BLOCKS 0x%08h after the link reset", when, seen));
+    end
+    wait_fab(20);
+    reg_check(REG_BLOCKS, seen, {when, ", no late repeat"});
+    reg_write_ok(REG_BLOCKS, later_value);
+    reg_check(REG_BLOCKS, later_value, when);
+    wait_fab(20);
+    reg_check(REG_BLOCKS, later_value, {when, ", next write kept"});
+  endtask
+
+  // An odd number of requests leaves both toggles at 1, so a reset that
+  // cleared only one side would make the other see a new request.
+  task automatic toggle_parity_case(bit fabric_first);
+    age_config c;
+    string     when;
+    int        taken;
+    if (fabric_first) when = "fabric then link reset after an odd request count";
+    else when = "link then fabric reset after an odd request count";
+    fork
+      link_reset_pulse();
+      fab_reset_pulse();
+    join
+    wait_link_ready();
+    sync_link();
+    for (int p = 0; p < PORTS; p++) peer_tx_enable[p] = 1'b0;
+
+    // seven link-domain requests, the last one START
+    c = small_config(1, 0, 0);
+    c.send_enable = 1'b0;
+    operation_number++;
+    reset_streams();
+    model.start(c, operation_number);
+    egress_active = 1'b1;
+    sends_active  = 1'b1;
+    program_operation(c);
+    reg_write_ok(REG_CTRL, 32'h0);
+    reg_write_ok(REG_CTRL, CTRL_RX_ENABLE);
+    sync_link();
+    for (int j = 0; j < RINGS; j++) begin
+      ingress_limit[j] = model.ingress_total();
+      ingress_mode[j]  = MODE_OPERATION;
+    end
+    reg_write_ok(REG_CTRL, CTRL_RX_ENABLE | CTRL_START);
+    for (int i = 0; i < 100 && !egress_complete(); i++) wait_link(32);
+    if (!egress_complete()) fail($sformatf("%s: the operation did not finish%s", when, progress_text()));
+    wait_link(100);
+
+    // first reset, then offer a block that only a restarted operation takes
+    if (fabric_first) fab_reset_pulse();
+    else link_reset_pulse();
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] data;
+      int          response;
+      reg_read(REG_FAB_STATUS, data, response);
+      wait_fab(8);
+    end
+    sync_link();
+    taken = ingress_index[0];
+    ingress_limit[0] = ingress_index[0] + BLOCK_BEATS;
+    ingress_mode[0]  = MODE_OPERATION;
+    wait_link(300);
+    if (fabric_first && (ingress_index[0] != taken)) begin
+      fail($sformatf("%s: ingress took %0d beats after the fabric reset, the operation restarted",
+                     when, ingress_index[0] - taken));
+    end
+
+    // second reset
+    if (fabric_first) link_reset_pulse();
+    else fab_reset_pulse();
+    wait_link_ready();
+    wait_fab(100);
+    expect_status(32'h0, 32'h0003_FF07, when);
+    reg_check(REG_BLOCKS, 32'h0, when);
+    wait_fab(100);
+    expect_status(32'h0, 32'h0003_FF07, {when, ", later"});
+
+    sync_link();
+    ingress_mode[0] = MODE_QUIET;
+    wait_link(200);
+    egress_active = 1'b0;
+    sends_active  = 1'b0;
+    if (!ingress_quiet()) fail($sformatf("%s: the disarmed ingress stopped taking beats", when));
+  endtask
+
+  task automatic test_handshake();
+    age_config   c;
+    logic [31:0] data;
+    int          response;
+    int          length;
+
+    // wait states of one link-domain write
+    reg_write_ok(REG_BLOCKS, 32'h1);
+    length = ahb_result_waits[0];
+    $display("a link-domain write takes %0d wait states", length);
+    if (length > 40) length = 40;
+
+    for (int kind = KIND_FABRIC; kind <= KIND_BOTH; kind++) begin
+      for (int edges = 0; edges <= length + 2; edges++) handshake_case(kind, edges);
+    end
+
+    toggle_parity_case(1'b1);
+    toggle_parity_case(1'b0);
+
+    // operation after all of these
+    c = small_config(2, 2, 4);
+    begin_operation(c);
+    finish_operation();
+  endtask
+
+  // ==========================================================================
+  // Backpressure and exhausted credits
+  // ==========================================================================
+  task automatic test_backpressure();
+    age_config c;
+    int        exhausted [PORTS];
+
+    c = small_config(6, 6, 5);
+    c.fwd_mask  = 8'hBF;
+    c.port_map  = 8'h3C;
+    ingress_valid_percent = 70;
+    egress_ready_percent  = 60;
+    peer_rx_drain_percent = 40;
+    peer_tx_percent       = 80;
+    peer_tx_interval      = 128;
+    begin_operation(c);
+
+    // The peers hold their buffers full for a while, so the engine runs out
+    // of send credits, and three egresses stop for hundreds of cycles.
+    peer_rx_stall_until[0] = link_cycle + 1500;
+    peer_rx_stall_until[1] = link_cycle + 2200;
+    egress_hold_until[2]   = link_cycle + 900;
+    egress_hold_until[5]   = link_cycle + 400;
+    egress_hold_until[7]   = link_cycle + 1300;
+    for (int p = 0; p < PORTS; p++) exhausted[p] = 0;
+    for (int i = 0; i < 200; i++) begin
+      wait_link(10);
+      for (int p = 0; p < PORTS; p++) begin
+        if ((peer_rx_outstanding[p] == 0) && (peer_rx_buffer[p] > 0)) exhausted[p]++;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d held no send credit in %0d of 200 samples", p, exhausted[p]);
+      if (exhausted[p] == 0) fail($sformatf("port %0d never ran out of send credits", p));
+    end
+    finish_operation(60000);
+
+    // one more with every egress ready and a slow peer
+    egress_ready_percent  = 100;
+    peer_rx_drain_percent = 20;
+    ingress_valid_percent = 90;
+    c = small_config(3, 3, 6, 1'b1);
+    c.period_log2 = 2'd0;
+    begin_operation(c);
+    finish_operation(60000);
+
+    ingress_valid_percent = 100;
+    peer_rx_drain_percent = 100;
+    peer_tx_percent       = 100;
+    peer_tx_interval      = BLOCK_BEATS;
+  endtask
+
+  // ==========================================================================
+  // Framing errors and peer loss
+  // ==========================================================================
+  task automatic expect_abort(logic [31:0] framing_bits, bit check_framing, string what);
+    logic [31:0] status;
+    wait_status(STATUS_ABORTED, 2000, status);
+    if (!(status & STATUS_ABORTED)) begin
+      fail($sformatf("%s: no abort, STATUS 0x%08h%s", what, status, progress_text()));
+    end else begin
+      if (status & (STATUS_BUSY | STATUS_DONE)) fail($sformatf("%s: STATUS 0x%08h after the abort", what, status));
+      if (check_framing && (status[17:8] != framing_bits[17:8])) begin
+        fail($sformatf("%s: STATUS 0x%08h, expected framing bits 0x%05h", what, status, framing_bits));
+      end
+    end
+  endtask
+
+  task automatic test_framing();
+    age_config c;
+    age_config plain;
+
+    plain = small_config(1, 2, 3);
+
+    // early last on link 3
+    c = small_config(2, 0, 0);
+    begin_operation(c);
+    ingress_fault_index[3] = BLOCK_BEATS + 2 * SHARD_BEATS + 13;
+    ingress_fault_kind[3]  = FAULT_EARLY;
+    expect_abort(32'h1 << (8 + 3), 1'b1, "early last on link 3");
+    for (int i = 0; i < 40 && (ingress_mode[3] != MODE_QUIET); i++) wait_link(10);
+    if (ingress_mode[3] != MODE_QUIET) fail("link 3 did not take the beats after its framing error");
+    quiesce_after_abort();
+    begin_operation(plain);
+    expect_status(STATUS_BUSY, 32'h0003_FF07, "framing bits clear at START");
+    finish_operation();
+
+    // last missing at beat 31 on link 6, as after a neighbour's reset
+    c = small_config(1, 1, 4);
+    begin_operation(c);
+    ingress_fault_index[6] = 5 * SHARD_BEATS + 31;
+    ingress_fault_kind[6]  = FAULT_MISSING;
+    expect_abort(32'h1 << (8 + 6), 1'b1, "missing last on link 6");
+    quiesce_after_abort();
+    begin_operation(plain);
+    finish_operation();
+
+    // a beat without a credit on port 1
+    c = small_config(2, 2, 4, 1'b1, 1'b0);
+    begin_operation(c, 1'b1, 1'b0);
+    peer_tx_fault[1] = FAULT_NO_CREDIT;
+    expect_abort(32'h1 << 17, 1'b1, "beat without a credit on port 1");
+    quiesce_after_abort();
+    begin_operation(plain);
+    finish_operation();
+
+    // last in the wrong place on port 0
+    c = small_config(2, 1, 4);
+    begin_operation(c);
+    peer_tx_fault[0] = FAULT_EARLY;
+    expect_abort(32'h1 << 16, 1'b1, "early last on port 0");
+    quiesce_after_abort();
+    begin_operation(plain);
+    finish_operation();
+
+    // peer_up falls with beats in the receive buffer
+    c = small_config(2, 2, 4, 1'b0, 1'b0);
+    begin_operation(c, 1'b1, 1'b0);
+    for (int i = 0; i < 200 && !((peer_tx_position[0] == 1) && (peer_tx_credit[0] == 0)); i++) wait_link(8);
+    if (!((peer_tx_position[0] == 1) && (peer_tx_credit[0] == 0))) begin
+      fail($sformatf("port 0 receive buffer never filled%s", progress_text()));
+    end
+    $display("[%0t] peer_up of port 0 falls with %0d beats of remote block 1 sent", $time, peer_tx_beat[0]);
+    peer_tx_enable[0] = 1'b0;
+    so_peer_up[0] = 1'b0;
+    wait_link(40);
+    so_peer_up[0] = 1'b1;
+    expect_abort(32'h0, 1'b0, "peer_up falling");
+    wait_link(64);
+    if (peer_tx_credit[0] != RECEIVE_BUFFER_BEATS) begin
+      fail($sformatf("port 0 granted %0d credits after peer_up returned, expected its whole buffer",
+                     peer_tx_credit[0]));
+    end
+    quiesce_after_abort();
+    c = small_config(2, 3, 3, 1'b0, 1'b0);
+    begin_operation(c);
+    finish_operation();
+  endtask
+
+  // ==========================================================================
+  // Phase-2 reserve: one port late
+  // ==========================================================================
+  task automatic test_reserve();
+    age_config c;
+
+    // port 1 carries remote blocks 0, 2 and 4 and starts late
+    c = small_config(4, 6, 3, 1'b1, 1'b1);
+    c.port_map = 8'h5A;
+    peer_tx_interval = 64;
+    peer_tx_delay[1] = 2500;
+    begin_operation(c);
+    wait_link(2000);
+    $display("[%0t] before port 1 starts: port 0 sent %0d remote blocks and %0d beats%s", $time,
+             peer_tx_position[0], peer_tx_beat[0], progress_text());
+    finish_operation(40000);
+    peer_tx_delay[1] = 0;
+
+    // and the mirror case
+    c = small_config(3, 4, 3, 1'b0, 1'b1);
+    c.port_map = 8'hA5;
+    peer_tx_delay[0] = 1500;
+    begin_operation(c);
+    finish_operation(40000);
+    peer_tx_delay[0] = 0;
+    peer_tx_interval = BLOCK_BEATS;
+  endtask
+
+  // ==========================================================================
+  // Random operations
+  // ==========================================================================
+  task automatic test_random();
+    bit [63:0] draws;
+    age_config c;
+    int        operations;
+    int        forwarded;
+    int        limit;
+
+    draws = seed ^ 64'h0F0F_1234_ABCD_5555;
+    operations = 2;
+    void'($value$plusargs("operations=%d", operations));
+    for (int n = 0; n < operations; n++) begin
+      c = new();
+      c.blocks      = random_range(draws, 1, 4);
+      c.fwd_mask    = 8'(random_next(draws));
+      c.period_log2 = 2'(random_next(draws));
+      c.send_enable = random_percent(draws, 70);
+      c.port_map    = 8'(random_next(draws));
+      c.remote_gap  = random_range(draws, 0, 12);
+      forwarded     = c.forwarded_per_block() * c.blocks;
+      limit         = (c.remote_gap == 0) ? 6 : forwarded / c.remote_gap;
+      if (limit > 6) limit = 6;
+      c.remote_count = random_range(draws, 0, limit);
+      c.first_port   = random_percent(draws, 50);
+      c.alternate    = random_percent(draws, 50);
+
+      ingress_valid_percent = random_range(draws, 40, 100);
+      egress_ready_percent  = random_range(draws, 40, 100);
+      peer_rx_drain_percent = random_range(draws, 30, 100);
+      peer_tx_percent       = random_range(draws, 50, 100);
+      peer_tx_interval      = random_range(draws, 0, 300);
+      $display("link valid %0d%%, egress ready %0d%%, peer drain %0d%%, peer send %0d%%, remote interval %0d",
+               ingress_valid_percent, egress_ready_percent, peer_rx_drain_percent, peer_tx_percent,
+               peer_tx_interval);
+      begin_operation(c);
+      finish_operation(80000);
+    end
+  endtask
+
+  // ==========================================================================
+  // Four-state check
+  // ==========================================================================
+  task automatic test_xcheck();
+    age_config c;
+    check_reset_values("after reset");
+    c = small_config(1, 1, 2);
+    begin_operation(c);
+    finish_operation();
+    wait_link(100);
+    $display("control outputs sampled after reset: %0d", xcheck_samples);
+  endtask

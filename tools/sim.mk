@@ -1,0 +1,123 @@
+# ============================================================================
+# sim.mk : simulator rules for the top-level testbench
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+SIM_RTL        = $(sort $(wildcard rtl/common/*.v)) rtl/models/fakeram7_64x256.v \
+                 $(sort $(wildcard rtl/slice/*.v)) $(sort $(wildcard rtl/top/*.v))
+SIM_INCLUDES   = -Irtl/common -Irtl/slice -Irtl/top -Itb
+SIM_BENCH      = model/age_ref_model.sv tb/age_tb.sv
+SIM_BENCH_DEPS = $(SIM_BENCH) tb/age_tb_tests.svh tb/age_icg_model.v
+
+# The clock gate wrapper instantiates a kit cell. The kit's own model of it
+# gates through a table latch and its timing-check nets, and registers behind
+# it then took their next data in both simulators, so the bench's functional
+# model of the cell is used instead.
+SIM_CELLS      = tb/age_icg_model.v
+
+SIM_OUT        = build/tb
+SIM_THREADS    = 3
+LINK_PERIOD_NS = 0.9412
+
+# ----------------------------------------------------------------------------
+# Runs of the bench, one plusargs list each with commas between plusargs
+# ----------------------------------------------------------------------------
+BENCH_RUNS = test=workload test=registers test=resets test=handshake \
+             test=backpressure test=framing test=reserve \
+             test=random,seed=1 test=random,seed=2 test=random,seed=3
+
+# A run passes when its last line is BENCH PASS and no line says BENCH FAIL
+define bench_verdict
+if tail -n 1 $(1) | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1); then \
+  echo "PASS $(2)"; else echo "FAIL $(2) (see $(1))"; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Four-state simulator
+# ----------------------------------------------------------------------------
+POPPY        = poppy
+POPPY_FLAGS  = --timescale 1ns/1ps $(SIM_INCLUDES) --threads 1 --build-threads $(SIM_THREADS) \
+               --cache $(SIM_OUT)/poppy-cache
+POPPY_FILES  = $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
+
+.PHONY: bench bench-run bench-depth4 sim-xcheck bench-verilator
+
+# every run of the bench, three at a time
+bench: $(SIM_BENCH_DEPS)
+	@mkdir -p $(SIM_OUT)/runs
+	@echo $(BENCH_RUNS) | tr ' ' '\n' | xargs -P $(SIM_THREADS) -I{} sh -c \
+	  'plus=$$(echo {} | sed "s/^/+/; s/,/ +/g"); \
+	   $(POPPY) sim $(POPPY_FLAGS) $(POPPY_FILES) --top age_tb $$plus +period_ns=$(LINK_PERIOD_NS) \
+	     > $(SIM_OUT)/runs/{}.log 2>&1; true'
+	@passed=0; failed=0; for run in $(BENCH_RUNS); do \
+	  log=$(SIM_OUT)/runs/$$run.log; \
+	  if tail -n 1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$run"; passed=$$((passed + 1)); \
+	  else echo "FAIL $$run (see $$log)"; failed=$$((failed + 1)); fi; \
+	done; grep -h '^FIGURE' $(SIM_OUT)/runs/test=workload.log || true; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# one run, e.g. make bench-run RUN=test=random,seed=7
+bench-run: $(SIM_BENCH_DEPS)
+	@mkdir -p $(SIM_OUT)/runs
+	@plus=$$(echo $(RUN) | sed "s/^/+/; s/,/ +/g"); \
+	 $(POPPY) sim $(POPPY_FLAGS) $(POPPY_FILES) --top age_tb $$plus +period_ns=$(LINK_PERIOD_NS) \
+	   > $(SIM_OUT)/runs/$(RUN).log 2>&1; true
+	@$(call bench_verdict,$(SIM_OUT)/runs/$(RUN).log,$(RUN))
+	@tail -n 1 $(SIM_OUT)/runs/$(RUN).log | grep -qx 'BENCH PASS'
+
+# Workload at the smallest descriptor queue. The slice depth is set by a
+# configuration that the simulator applies, so the bench and RTL stay as
+# they are.
+bench-depth4: $(SIM_BENCH_DEPS)
+	@mkdir -p $(SIM_OUT)/depth4
+	@printf '%s\n' 'config age_depth4;' '  design work.age_tb;' '  default liblist work;' \
+	  '  cell age_slice use #(.DESC_ENTRIES(4));' 'endconfig' > $(SIM_OUT)/depth4/age_depth4.sv
+	@$(POPPY) sim $(POPPY_FLAGS) $(POPPY_FILES) $(SIM_OUT)/depth4/age_depth4.sv --top age_depth4 \
+	  +test=workload +period_ns=$(LINK_PERIOD_NS) > $(SIM_OUT)/depth4/workload.log 2>&1; true
+	@grep -h '^FIGURE' $(SIM_OUT)/depth4/workload.log || true
+	@$(call bench_verdict,$(SIM_OUT)/depth4/workload.log,depth4 workload)
+	@tail -n 1 $(SIM_OUT)/depth4/workload.log | grep -qx 'BENCH PASS'
+
+# Four-state reset check: no control output of age_top is unknown once
+# the resets have acted. SIM_XCHECK_ARGS=+noreset shows it failing.
+SIM_XCHECK_ARGS =
+sim-xcheck: $(SIM_BENCH_DEPS)
+	@mkdir -p $(SIM_OUT)/xcheck
+	@$(POPPY) sim $(POPPY_FLAGS) $(POPPY_FILES) --top age_tb +test=xcheck $(SIM_XCHECK_ARGS) \
+	  +watchdog_us=60 +period_ns=$(LINK_PERIOD_NS) > $(SIM_OUT)/xcheck/xcheck.log 2>&1; true
+	@grep -h 'control outputs sampled' $(SIM_OUT)/xcheck/xcheck.log || true
+	@$(call bench_verdict,$(SIM_OUT)/xcheck/xcheck.log,four-state reset check)
+	@tail -n 1 $(SIM_OUT)/xcheck/xcheck.log | grep -qx 'BENCH PASS'
+
+# ----------------------------------------------------------------------------
+# Two-state simulator, as the sign-off runs the bench
+# ----------------------------------------------------------------------------
+VERILATOR       = verilator
+VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+                  $(SIM_INCLUDES) --top-module age_tb -j $(SIM_THREADS)
+VERILATOR_DIR   = $(SIM_OUT)/verilator
+
+$(VERILATOR_DIR)/Vage_tb: $(SIM_BENCH_DEPS) $(SIM_RTL)
+	@mkdir -p $(VERILATOR_DIR)
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(VERILATOR_DIR) $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH) \
+	  > $(VERILATOR_DIR)/build.log 2>&1
+
+# Every run from a random start, with the total time against the 40 s
+# budget. The simulator's own closing lines begin with a dash and are
+# skipped when the last line is read.
+bench-verilator: $(VERILATOR_DIR)/Vage_tb
+	@mkdir -p $(SIM_OUT)/vruns
+	@passed=0; failed=0; seed=1; start=$$(date +%s.%N); for run in $(BENCH_RUNS); do \
+	  plus=$$(echo $$run | sed "s/^/+/; s/,/ +/g"); log=$(SIM_OUT)/vruns/$$run.log; \
+	  $(VERILATOR_DIR)/Vage_tb $$plus +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    +period_ns=$(LINK_PERIOD_NS) > $$log 2>&1; seed=$$((seed + 1)); \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$run"; passed=$$((passed + 1)); \
+	  else echo "FAIL $$run (see $$log)"; failed=$$((failed + 1)); fi; \
+	done; end=$$(date +%s.%N); \
+	grep -h '^FIGURE' $(SIM_OUT)/vruns/test=workload.log || true; \
+	echo "all runs: $$(echo "$$end - $$start" | bc) s"; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

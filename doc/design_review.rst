@@ -1,0 +1,177 @@
+.. ==========================================================================
+.. design_review.rst : review findings of the plan and their cover
+.. ==========================================================================
+
+==================================
+Limavady-AGE design review
+==================================
+
+1. Plan review
+==============
+
+The plan was worked through case by case for ordinary operation, for limits,
+errors and mode changes, and for its budgets. Every finding was fixed in the
+plan, and no requirement was eased. The findings are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 1
+     - Every staged block was sent to the network. Eight links stage 2,048
+       beats per 256 cycles and the two ports carry 512, so each link fell to
+       about one block per 1,024 cycles.
+     - high
+     - The network send is chosen per descriptor. The workload forwards seven
+       shards of eight, sends one block in eight per slice and takes one
+       remote block per 256 cycles, each port at half rate.
+     - Workload run, ``FIGURE block_cycles`` at most 256, also at queue
+       depth 4.
+   * - 2
+     - Two whole-block slots freed only after the send were too few. Block
+       n+2 needed slot 0 at cycle 512, which was free at 516 at the
+       earliest.
+     - high
+     - Staging is sixteen 1 KB segments from a free list, each freed as its
+       forward and send reads pass it.
+     - Workload run with the largest pool occupancy, and segment reuse in
+       the message model.
+   * - 3
+     - Two engines sending to each other deadlocked, each holding released
+       blocks and neither able to take the other's, so credits stopped both
+       ways.
+     - high
+     - Credits are granted only against space that phase 1 can never take.
+     - Message model with two engines on one port, and a bench peer that
+       credits only space it holds.
+   * - 4
+     - A skid buffer that drains one beat a cycle never empties while its
+       link is saturated, so every slip was permanent and N reached 257.
+     - medium
+     - A stream with a waiting beat may use a second free bank in the same
+       cycle for its next beat.
+     - Workload run of at least 100 blocks with slices alternating ports,
+       largest skid occupancy reported.
+   * - 5
+     - The staging read as listed took six clock edges, because the SRAM's
+       own input latch was not counted.
+     - medium
+     - The crossbar read has no separate address register, which leaves five
+       edges.
+     - Read latency in RTL simulation and on the routed slice's netlist.
+   * - 6
+     - A link reset alone in mid-shard left ingress out of step with the
+       upstream peer, and scale-out credits outstanding at the reset were
+       lost or doubled.
+     - high
+     - A ``last`` bit in every direction, credits cleared while either end
+       of a port is down, and the whole buffer granted once both are up.
+     - Link reset at every beat of a shard and with credits outstanding,
+       then the first transfer after it.
+   * - 7
+     - The register port hung while the link domain was in reset, lost the
+       first access after its own reset, and could repeat a request cut by a
+       reset.
+     - high
+     - ``rst_link_n`` is also synchronized into clk_fab and link-domain
+       accesses get ERROR in reset, ``ahb_hresetn`` is a timed fabric input,
+       and the crossing is a toggle handshake.
+     - Accesses during the link reset, an access in the first cycle after
+       each reset, and each reset in each cycle of the handshake.
+   * - 8
+     - About 25 ps of hold repair on 2,112 SRAM inputs a slice, 4,200 to
+       10,600 buffers, did not fit an outline drawn at 52% from synthesis.
+     - medium
+     - The banks are clocked about 40 ps early by a planned tap,
+       utilization is the routed slice's, and the outline is fixed from the
+       first full pass.
+     - Slice hold at FF, hold buffer count in the run record, and the
+       utilization script at 52%.
+   * - 9
+     - Slice port budgets counted only wire delay, so hold at the slice's
+       inputs missed by about 50 ps on about 3,000 endpoints.
+     - medium
+     - Budgets are derived from the top's leaf arrival less the slice's
+       register arrival plus wire, and the top's tree reaches each slice pin
+       earlier by the slice's insertion.
+     - Flat timing across the hierarchy at FF and SS, both directions.
+   * - 10
+     - M8 runs parallel to the slices' M6 power pins, so most of them got no
+       via, and neither IR run counted the sideways drop.
+     - medium
+     - Vertical M7 straps over the slices join M6 to M8, and the slice run
+       is fed at the real via points.
+     - IR drop at both levels with those sources, summing to at most 2.5%.
+   * - 11
+     - A 106 um slice and a 118 um row pitch put the north macros' pins and
+       the middle rows' slice pins off the M4 and M6 tracks.
+     - medium
+     - Sizes and origins on the grid of 8.64 um in y and 1.728 um in x.
+     - Pin-on-track check in the floorplan script, seen to fail once on an
+       off-grid origin.
+
+2. Transfer rule review
+=======================
+
+The transfer rules of the interface specification were reviewed again for
+resets, scale-out flow control and resources that two requesters use. The findings are given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 12
+     - Discarding beats up to the next ``last`` after reset threw away the
+       first good shard at power-up, because a receiver cannot tell a fresh
+       shard from a cut one.
+     - high
+     - Reception enable: the ingress is disarmed after reset and armed by
+       CTRL.RX_ENABLE (interface specification, section 7.1).
+     - Power-up with traffic on the ring before arming, and a framing error
+       followed by re-arming.
+   * - 13
+     - One scale-out port could take both phase-2 segments of a slice and
+       deadlock the other port's earlier shard.
+     - high
+     - One reserved segment per port in every slice (interface
+       specification, section 7.2).
+     - Message model with two ports, and a bench run with COUNT 4,
+       FIRST_PORT 0 and ALTERNATE 1 in which port 0's peer is held back
+       until port 1's peer has sent both its blocks.
+   * - 14
+     - Credits granted against slice segments could overflow a port's
+       receive buffer behind a blocked shard.
+     - high
+     - Credits cover the receive buffer only (interface specification,
+       section 7.5).
+     - Message model, and a bench run that blocks a shard while the peer
+       sends at full rate.
+   * - 15
+     - A reset of one clock domain alone could make the toggle handshake
+       repeat a register write.
+     - high
+     - Each reset is carried into the other clock and both toggles are held
+       at 0 (interface specification, section 7.6).
+     - Each reset alone at its minimum length in each cycle of a write
+       handshake, with the register's write count checked.
+   * - 16
+     - A neighbour's reset in mid-shard corrupted a receiver that stayed up,
+       and ``peer_up`` falling left stale beats in the receive buffer.
+     - high
+     - The framing check on ingress and scale-out receive, and the receive
+       buffer emptied when ``peer_up`` falls (interface specification,
+       sections 7.1 and 7.5).
+     - Neighbour reset at every beat of a shard, and ``peer_up`` falling
+       with the buffer full.

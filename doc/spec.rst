@@ -1,0 +1,838 @@
+.. ==========================================================================
+.. spec.rst : design specification of Limavady-AGE
+.. ==========================================================================
+
+=========================================
+Limavady-AGE design specification
+=========================================
+
+1. Design
+=========
+
+Limavady-AGE is the all-gather engine of the training accelerator, built in
+ASAP7 with the link clock at 1.0625 GHz (period 941.2 ps). The hardened top
+level, ``age_top``, holds eight copies of the hardened link slice,
+``age_slice``, and the top units in a central spine: the crossbar to the two
+scale-out ports, the phase sequencer, the dependency scoreboard and the
+AHB-Lite register port. The memory subsystem's 512-bit bus passes through the
+spine on its own clock. The ports, descriptors, registers, egress order and
+transfer rules are given in the Limavady-AGE interface specification, which
+this document does not repeat.
+
+Slice j serves scale-up link j, one station of ring j. The engine originates
+and consumes no data, and every shard enters on a link or a scale-out port and
+leaves on one. One block on ring j moves as follows.
+
+1. Phase 1. Link j's ingress delivers the block's eight shards in shard order.
+   The slice stages each shard in a free 1 KB segment, reports it to the
+   scoreboard, and forwards it on link egress where its ``fwd`` bit is set
+   (interface specification, section 5.1).
+2. Release. When all eight shards are staged, the scoreboard releases the
+   block. Where ``send`` is set, the block joins its port's send queue, and the
+   crossbar reads its eight segments from slice j in shard order and sends
+   the 8 KB block on the port.
+3. Phase 2. A block that arrives on a scale-out port is split by shard. Shard
+   k is written into the port's reserved segment in slice k, which forwards
+   it on link egress at the place that its inter-node descriptor gives
+   (interface specification, section 5.3).
+4. Reuse. A phase-1 segment returns to the free list when its forward and its
+   send, where it has them, have read beat 31. A reserved segment returns when
+   its forward has left (interface specification, section 7.2).
+
+The phase sequencer turns the operation registers into descriptors
+(interface specification, section 6) so that phase 2 of one block overlaps
+phase 1 of the next. Software starts an operation and reads its status
+through the register port.
+
+1.1 Slice
+---------
+
+The slice contains the link ingress and egress pipelines, the intra-node and
+inter-node descriptor queues with their address generators, the segment free
+list, the bank arbiters and skid buffers, and eight staging banks. Every
+input is registered at the slice's pin and every output comes from a
+register. The descriptor queues are ``DESC_ENTRIES`` deep (4 to 12, default
+8).
+
+1.2 Crossbar and send buffers
+-----------------------------
+
+Each scale-out port has a crossbar chain down the spine in each direction. In
+the send direction the chain has one register stage at each slice row, which
+merges the data of the row's west and east slices with the data from the row
+above. The port's read scheduler, in the south band, sends a block's 256
+read requests in shard and beat order to one slice, one a cycle. A request
+takes one register stage to reach the row and five cycles in the slice
+(section 3.3), and the data takes one merge stage per row down to the south
+band and the port's send buffer. The read latency is therefore 11 cycles from
+row 0 (north) down to 8 cycles from row 3. The scheduler starts a block from
+another row early by the difference, so that beats follow each other without
+a gap.
+
+Read data cannot be stalled, so every read is made against a free place in
+the port's send buffer of 8 beats, and a beat leaves the send buffer only
+against a credit. The buffer separates the fixed read latency from the credit
+loop (section 2.4). In the receive direction the port's receive buffer of 8
+beats feeds a chain that taps each row, and a shard is written into its slice
+through the ``xb_wr_`` port.
+
+1.3 Scoreboard
+--------------
+
+The scoreboard holds one entry per tag (32 tags, slice j owning tags 4j to
+4j+3). The following table gives an entry's fields.
+
+=========  ======  ===========================================================
+Field      Width   Meaning
+=========  ======  ===========================================================
+valid      1       the tag is allocated to a block
+staged     8       bit s set: shard s is staged
+segment    8 x 4   the segment that holds each shard
+send       1       the block is sent after release
+port       1       the port for the send
+released   1       the block has been released
+=========  ======  ===========================================================
+
+The scoreboard is a pipeline on clk_link with the following stages.
+
+1. Allocate. The sequencer pushes an intra-node descriptor only when its tag
+   is free, and sets the entry valid with ``staged`` clear in the same cycle.
+   The free vector that the sequencer reads is registered, so a tag freed in
+   cycle t can be allocated again in cycle t+1 at the earliest.
+2. Report. Each slice's ``sb_stage_*`` outputs are registered once more in
+   the spine row stage. Up to eight reports arrive in one cycle, one per
+   slice, and they address eight different entries because each slice owns
+   its own four tags. The entry is read, updated and written in the same
+   cycle, so no bypass is needed. A report for an entry that is not valid, or
+   for a shard already staged, is an error.
+3. Release. An entry whose ``staged`` field is full is released in the next
+   cycle. A block without ``send`` is counted in RELEASED and its tag is
+   freed in that cycle. A block with ``send`` raises a request to its port's
+   release arbiter, which pushes one tag a cycle into the port's send queue,
+   the lowest slice index first. A request that loses stays raised, so this is
+   the only stall of the pipeline.
+4. Send. The send queue is a FIFO of 32 tags per port, which cannot fill
+   because there are only 32 tags. The read scheduler pops the head tag when
+   the previous block's last read has been made and the other port is not
+   reading the same slice, and reads the segments from the entry.
+5. Free. The tag is freed when the read of beat 31 of shard 7 has been
+   made. The count in SENT follows.
+
+Because a tag is allocated by the sequencer and freed only after release
+and send, the stage reports of block b+4 can never meet the entry of block b
+on the same tag. In the workload a sent block's tag is free at most 672
+cycles after its release (section 2.2), and block b+4 needs it 768 cycles
+after that release, so the wait for a tag never stalls the ingress.
+
+2. Throughput
+=============
+
+2.1 Workload
+------------
+
+Each link and each scale-out port moves at most one beat a cycle in each
+direction, and a block is 256 beats. In the sustained workload every slice
+receives one block per 256 cycles, forwards seven shards of every eight,
+sends one block in eight to the network (port 0 from even slices, port 1
+from odd ones), and takes one remote shard per 256 cycles. The beats per 256
+cycles at one slice are given in the following table.
+
+==========================  ==========  ===================================
+Stream                      Beats       Source
+==========================  ==========  ===================================
+link ingress                256         one block of eight shards
+link egress, phase 1        224         seven forwarded shards
+link egress, phase 2        32          shard k of one remote block
+crossbar write              32          the same remote shard
+crossbar read               32          one block in eight, 256 / 8
+==========================  ==========  ===================================
+
+Link egress therefore needs exactly 224 + 32 = 256 beats per 256 cycles. It
+has no spare cycle, and every gap on egress is a permanent loss unless
+ingress also waits. The egress order makes the phase-2 shard take the slot of
+the shard that ends at this station (``gap`` = 7). Across the engine, eight
+slices send one block in eight, which is one block per 256 cycles, and
+alternate remote blocks arrive on alternate ports. Each port thus carries 128
+beats per 256 cycles in each direction, half its rate.
+
+2.2 Segment pool
+----------------
+
+A phase-1 segment is taken at the first beat of a shard and held until its
+forward and its send have read beat 31. The occupancy of the 14 phase-1
+segments at the worst point, just after a sent block is released, is given
+in the following table.
+
+===================================  ========  ===============================
+Holder                               Segments  Reason
+===================================  ========  ===============================
+sent block, awaiting its send        8         all shards, forwarded or not
+next block, shard being written      1         ingress at full rate
+next block, staged, awaiting egress  1         egress lags by one shard
+next block, being forwarded          1         egress reads 32 beats
+free-list return                     1         a segment freed in cycle t is
+                                               allocated from cycle t+2
+total                                12        of 14
+===================================  ========  ===============================
+
+The sent block releases one segment for every 32 beats sent, at the send
+buffer's rate of at least 0.5 beat a cycle, so it frees all eight within 512
+cycles of its start. A port that is busy with another slice's block adds at
+most one block time (512 cycles) of waiting. Blocks that are not sent never
+hold more than three segments, so the total stays at 12 during the whole
+wait. The two spare segments cover a second sent block of the same slice
+starting to stage before the first has left, which the workload never does.
+A slice that sends every block, or every second block while its port is busy
+with another slice, runs out of phase-1 segments, and its ingress then waits
+for a free segment. That lowers the throughput but cannot deadlock, because
+a send waits for no phase-1 segment.
+
+2.3 Phase-2 reserve
+-------------------
+
+Each slice reserves one segment for phase-2 shards from each port
+(interface specification, section 7.2). In the workload a port delivers one
+block every 512 cycles, so each reserved segment is used once per 512
+cycles. One use takes 32 cycles of writing, about 3 cycles of staging, at
+most 224 cycles of waiting for its place in the egress order, and 32 cycles
+of forwarding, which is at most 291 cycles. One segment per port is
+therefore enough. A port at full rate into one slice would leave 256 cycles
+for the same 291, and the port then slows to what the egress takes.
+
+Phase-2 shards from one port arrive in the order in which that port's
+descriptors list them, and every slice forwards them in that order. With one
+reserved segment per port, the shard at the head of each port's queue is
+always the next one that its slice will forward from that port, so a shard
+from one port can never block the other port's earlier shard. With one pair of
+segments open to both ports, a port with the shorter delay fills both with
+shards that the egress order places after the other port's pending shard, and
+both engines stop. The message model finds that case (section 10.2).
+
+Credits are granted only against the receive buffer, never against slice
+segments. A credit granted against a segment lets a beat arrive that the
+buffer cannot hold while the buffer's head waits for that segment.
+
+2.4 Credit loop and receive buffer
+----------------------------------
+
+The credit loop runs from a beat leaving the receive buffer to the arrival of
+the beat that the returned credit allows. Its clock edges, with the two
+engines' ports joined directly, are given in the following table.
+
+===================================================  ======
+Edge                                                 Cycles
+===================================================  ======
+receive buffer read, credit pulse formed             1
+``rx_credit`` output register                        1
+peer's ``tx_credit`` input register                  1
+peer's credit counter and send buffer read           1
+peer's ``tx_data`` output register                   1
+``rx_data`` input register, buffer write             1
+total                                                6
+===================================================  ======
+
+With 8 credits the port sends 8 beats per loop. It runs at full rate for a
+loop of up to 8 cycles, so the channel may add 2 cycles in all, and at half
+rate for a loop of up to 16 cycles, so the channel may add 10 cycles (about
+9.4 ns) in all for the two directions. The scale-out channel must stay within
+that for the workload.
+
+The send buffer is refilled through the read latency. A place freed in cycle
+t is seen in cycle t+1, a read goes out in cycle t+2, and its data arrives 8
+to 11 cycles later. So 8 places sustain 8 / 13 = 0.62 beat a cycle from the
+north row and 8 / 10 = 0.8 from the south row. Both exceed the half rate
+that the workload needs. Without the send buffer the read latency would sit
+inside the credit loop, which would then take 14 to 17 cycles with no channel
+at all and miss the half rate from the north row.
+
+2.5 Bank accesses
+-----------------
+
+Each slice makes 576 bank accesses per 256 cycles (section 2.1) against the
+2,048 that eight single-port banks give. In the worst cycle four streams
+(ingress write, egress read, crossbar write and crossbar read) want banks,
+against eight. Section 3.2 gives the skid buffers' occupancy.
+
+3. Memories
+===========
+
+3.1 Banks and bank map
+----------------------
+
+The withdrawn 256x128 macro is not used, and the build fails if any netlist,
+LEF list or script names it. The 16 KB of each slice is rebanked on eight
+``fakeram7_64x256`` macros (64 words of 256 bits, 2 KB, 33.25 by 46.8 um, 521
+signal pins on the left edge in M4). The choice and the rejected shapes are
+given in the memory note. A segment's 32 beats are interleaved over the eight
+banks by beat, so beat i of segment s is in bank i[2:0] at word
+{s[3:0], i[4:3]} (interface specification, section 7.3). Every stream walks
+its beats in order, so it moves to the next bank every cycle.
+
+The installed ``fakeram_256x64`` does not meet the plan, because a 256-bit
+beat needs four of them side by side. Eight such macros give two banks a
+slice, which serve two accesses a cycle against the four streams.
+
+3.2 Arbitration and skid buffers
+--------------------------------
+
+Each bank has one arbiter. The crossbar read always wins, because its
+latency is fixed and its address goes to the macro with no arbitration
+register. The ingress write, egress read and crossbar write lose a conflict
+in that order of priority and hold the losing beat in a skid buffer of two
+beats of their own.
+
+A stream that holds a waiting beat may, in the same cycle, send its next beat
+to that beat's bank, which is always a different one. A stream that loses to
+the crossbar read while both walk the banks in step keeps one beat in its
+skid buffer, because every cycle it writes the waiting beat into the bank
+that the crossbar read has just left. When the crossbar read ends or
+pauses, the stream uses two banks in one cycle and its skid buffer empties,
+so a slip is never permanent. The ingress write loses only to the crossbar
+read and holds at most one beat. The egress read can lose to both and holds
+at most two. The crossbar write can wait longer, and then holds its chain
+and the port's receive buffer, which only delays the port's credits.
+
+Because a waiting beat can be passed by the next one, writes may land out of
+order, and the egress read puts its data back in order in a two-beat register
+before the output register. The workload run reports the largest occupancy
+of every skid buffer.
+
+3.3 Read path
+-------------
+
+A crossbar read request at the slice's pins in cycle t gives its data at
+``xb_rd_data`` in cycle t+5. The five clock edges and the paths between them
+are given in the following table.
+
+====  =======================================  ==============================
+Edge  Register                                 Path to the next edge
+====  =======================================  ==============================
+1     port input register (``xb_rd_*``)        bank decode, wire to the macro
+2     SRAM input latch                         access, 4:1 mux of the row
+3     band register                            2:1 mux of the two rows
+4     transport register                       wire across the slice
+5     crossbar port register (``xb_rd_data``)  leaves the slice
+====  =======================================  ==============================
+
+The access time of the macro is 218 ps in its Liberty view, and 240 ps with
+the 10% derate. With the bank clock 40 ps early, setup of 55 ps and 28 ps of
+uncertainty, about 650 ps remain for the mux and the wire to the band
+register. The egress read uses the same macros and its own band register in
+each row.
+
+3.4 SRAM timing and power
+-------------------------
+
+The macro has one typical Liberty view, so its timing carries a derate of
+10% at every corner, and every SRAM figure in the project is marked as an
+estimate. Its simulation model is the project's own, because the installed
+one is an empty stub. Each SRAM input needs 50 ps of hold, which a register
+next to the macro gives only with buffers. The banks are therefore clocked
+about 40 ps ahead of their input registers by a planned tap of the slice's
+clock tree. The tap adds 40 ps of hold margin at the macro inputs, takes 40 ps
+from the 941.2 ps for the address and write data to reach the macro, and
+gives 40 ps to the read path. For IR analysis each macro is planned at 3 mW
+on top of its Liberty power.
+
+4. Levels, clocks, resets and modes
+===================================
+
+4.1 Levels and clocks
+---------------------
+
+The levels are ``age_slice``, placed eight times, and ``age_top``. Each
+partition is its own module, and the slice has the one clock clk_link. The
+clocks and their domains are given in section 2 of the interface
+specification. The top's clk_link tree reaches each slice's ``clk_link`` pin
+earlier than its own leaves by the slice's insertion delay, so that the
+slice's registers and the top's spine registers are clocked together
+(section 5.2). clk_ft has its own tree down the spine, and clk_fab serves the
+register port in the south band.
+
+4.2 Reset pipeline
+------------------
+
+``rst_link_n`` is synchronized into clk_link by two stages in the spine at
+mid-height, and into clk_fab by two stages in the south band. The clk_link
+reset reaches the logic through the following register stages.
+
+=========================================  =======================  ==========
+Stage                                      Top units                Slices
+=========================================  =======================  ==========
+synchronizer                               2                        2
+spine fan-out register                     1                        1
+slice ``rst_n`` pin register               none                     1
+slice fan-out register                     none                     1
+depth                                      3                        5
+=========================================  =======================  ==========
+
+Assertion and release travel the same stages, so every register is held in
+reset for the length of the synchronized pulse, and the slices enter and
+leave reset two cycles after the top units. ``ahb_hresetn`` is released on a
+clk_fab edge and acts on the fabric logic directly. It is synchronized into
+clk_link by two stages for the link side of the register handshake.
+
+4.3 Minimum reset lengths
+-------------------------
+
+A pulse of width W is sampled cleanly by at least one edge of a clock of
+period T when W exceeds T and the flop's aperture, and one more edge is
+allowed for a first sample that goes metastable. ``rst_link_n`` must meet
+four conditions in the worst alignment of the clocks.
+
+1. The clk_fab synchronizer must capture it.
+2. Every link-domain unit must be in reset at some common cycle. The slices
+   are two cycles behind the top units, their registered outputs reach the
+   top one cycle later, and one more cycle is allowed for the capture, which
+   is 5 clk_link cycles.
+3. ``so*_up`` must stay low for 3 clk_link cycles, which the peer's
+   ``peer_up`` synchronizer needs, plus one for the capture.
+4. The fab side clears its request toggle at most 6.1 ns after the
+   assertion (three clk_fab edges and the flop's delay). The link side's
+   request synchronizer leaves reset at least 1.9 ns after the release and
+   must then sample the cleared toggle, or it would see a stale toggle as a
+   new request.
+
+The resulting lengths are given in the following table.
+
+=========  ================================  ==========
+Condition  Derivation                        W at least
+=========  ================================  ==========
+1          2.0 ns and the aperture           2.1 ns
+2          5 x 0.9412 ns                     4.7 ns
+3          4 x 0.9412 ns                     3.8 ns
+4          6.1 ns less 1.9 ns                4.2 ns
+=========  ================================  ==========
+
+The largest is 4.7 ns, which is three clk_fab cycles. The specified minimum
+of 16 clk_fab cycles (interface specification, section 2) covers it, and
+also covers every step done one after another: 6.1 ns to clear the fab
+toggle, 2.8 ns through the link request synchronizer, 4.7 ns of the reset
+pipeline and 6 ns for LINK_READY to return, 19.6 ns in all.
+
+``ahb_hresetn`` is asserted and released on clk_fab edges and must meet two
+conditions.
+
+1. The clk_link synchronizer must capture it, which needs one clk_link
+   period and the aperture.
+2. The link side must clear its acknowledge toggle and LINK_READY before the
+   fab side's acknowledge and LINK_READY synchronizers, which leave reset
+   with the fab logic, first sample them. The link side sees the reset at
+   most three clk_link edges after the assertion and clears the toggle at
+   the fourth.
+
+The resulting lengths are given in the following table.
+
+=========  ================================  ==========
+Condition  Derivation                        W at least
+=========  ================================  ==========
+1          0.9412 ns and the aperture        1.0 ns
+2          4 x 0.9412 ns and t_cq            3.9 ns
+=========  ================================  ==========
+
+Two clk_fab cycles (4.0 ns) would leave 0.1 ns, which clock skew can take,
+so three clk_fab cycles are needed. The specified minimum of 8 clk_fab
+cycles covers it. A reset of one domain alone behaves as the interface
+specification, section 7.6, states, and the testbench applies each reset at
+its specified length.
+
+4.4 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift`` every clock runs at 10 ns
+and ``scan_en`` is 1. Setup uncertainty is 3% of each period and hold
+uncertainty is 8 ps. Timing is judged at SS 0.63 V 100 C with 5% OCV, and at
+FF 0.77 V for hold.
+
+5. Ports and budgets
+====================
+
+5.1 Top ports
+-------------
+
+The top's ports and their edges are given in the interface specification,
+section 3. The input and output delays of the top are the specification's
+limits in the following table.
+
+=====================  =============  ======================================
+Interface              Delay          Edge
+=====================  =============  ======================================
+links 0 to 3           330 ps         west, on the slices' outer edges
+links 4 to 7           330 ps         east, on the slices' outer edges
+scale-out ports        470 ps         south
+pass-through           425 ps         north in, south out, within the spine
+register port          1.0 ns         south
+=====================  =============  ======================================
+
+Every link pin sits on a slice's outer edge, which lies on the die edge, so
+the top adds only a short wire between the pin and the slice's pin register.
+
+5.2 Slice budgets
+-----------------
+
+The slice's port budgets are derived from the clock arrivals, measured from
+the slice's ``clk_link`` pin. The top's spine registers are clocked at the
+slice's insertion delay I (the top's tree reaches the slice pin I earlier
+than its leaves), and the slice's own registers are also clocked at I, with a
+skew allowance s between them. An input launched by a spine register
+therefore arrives at I + t_cq + wire, and an output must arrive before the
+spine register captures at I + T. The budgets in the following table use
+the planning values I = 140 ps at SS and 70 ps at FF, s = 20 ps, a flop's
+clock-to-output delay of 90 ps at SS and 35 ps at FF, setup 55 ps and hold
+5 ps, and a wire of 40 ps at SS and 5 ps at FF.
+
+=================  ===================================  ========
+Budget             Derivation                           Value
+=================  ===================================  ========
+input delay max    I + s + t_cq + wire (SS)             290 ps
+input delay min    I - s + t_cq + wire (FF)             90 ps
+output delay max   wire + setup + s - I (SS)            -25 ps
+output delay min   -(I + s + hold - wire) (FF)          -90 ps
+=================  ===================================  ========
+
+The hold margin at a slice input is then 90 - (70 + 5 + 8) = 7 ps, and at a
+spine register fed by a slice output (70 + 35) - 90 - 8 = 7 ps. A budget that
+counted only the wire would put the minimum input delay near 5 ps and miss
+hold by about the insertion delay. The planning values are replaced by the
+slice's measured insertion and the top's measured leaf arrival once both
+trees are built, and the flat timing checks both directions at SS and FF.
+
+6. Floorplan
+============
+
+6.1 Slice outline
+-----------------
+
+Utilization is the routed slice's standard-cell area, with taps, tree and
+repair buffers and without fill, over the core area less the macros. It
+must be 52%. The grid is the row height and routing pitches' common multiple,
+8.64 um in y and 1.728 um in x, and every slice size and origin, macro origin
+and channel lies on it. The slice's area is derived in the following table.
+
+========================================================  ===========
+Item                                                      Area (um2)
+========================================================  ===========
+eight macros, 33.25 x 46.8 um                             12,449
+synthesized cells, about 21,000                           3,800
+scan, 4,100 flops from 0.292 to 0.365 um2 each            300
+clock tree and the bank tap                               40
+hold repair, about 1,000 buffers                          60
+timing repair and resizing, 5%                            190
+taps                                                      90
+routed cells                                              4,480
+core at 52%: 12,449 + 4,480 / 0.52                        21,064
+========================================================  ===========
+
+A core of 190.08 by 103.68 um (19,707 um2) holds only 3,774 um2 of routed
+cells at 52%, which is synthesis alone, and would land at 62% once scan,
+tree and repair are added. The trial outline keeps the height, which sets the
+top's row pitch, and is 203.904 by 103.68 um (118 by 12 grid steps, 21,141
+um2), giving 51.5%. The outline fixed at RTL freeze is taken from the first
+full pass, and each further 100 um2 of routed cells widens it by one grid
+step.
+
+6.2 Macro arrangement
+---------------------
+
+The macros stand in two rows of four, the south row at y = 0 and the north
+row at y = 51.84 um, the grid point nearest the north edge, so that 5.04 um
+remain above it and between the rows. From the link edge inwards each row
+holds a link band, a back-to-back pair (R0 then MY), a centre band, a second
+pair and a crossbar band, so that every macro's pin edge faces a logic band.
+The macro origins are given in the following table, in the slice's R0
+coordinates with the link edge at x = 0.
+
+=======  ========  ===========  ====================================
+Column   x (um)    Orientation  Pin edge faces
+=======  ========  ===========  ====================================
+1        17.280    R0           link band (0 to 17.28 um)
+2        51.840    MY           centre band (85.09 to 110.59 um)
+3        110.592   R0           centre band
+4        145.152   MY           crossbar band (178.40 to 203.90 um)
+=======  ========  ===========  ====================================
+
+The second macro of each pair stands 1.31 um from the first, because 33.25 um
+is not a whole number of grid steps. The ingress, egress and link pipelines
+sit in the link and centre bands, and the crossbar ports, band and transport
+registers in the crossbar band next to the spine edge. The link and crossbar
+bands each face two macro pin edges and the centre band four, each of 521
+pins over 46.8 um.
+
+6.3 Top
+-------
+
+Slices W0 to W3 (links 0 to 3) stack down the west edge in R0, and E0 to E3
+(links 4 to 7) down the east edge in MY, so that every link edge lies on the
+die edge and every spine edge faces the centre. The top's sizes are derived
+in the following table.
+
+======================================  =========================  =========
+Item                                    Derivation                 um
+======================================  =========================  =========
+spine width                             35 grid steps              60.48
+die width                               2 x 203.904 + 60.48        468.29
+slice channels                          one grid step, at most 12  8.64
+south band                              3 grid steps               25.92
+die height                              25.92 + 4 x 103.68 + 3 x   466.56
+                                        8.64
+aspect                                  468.29 / 466.56            1.004
+======================================  =========================  =========
+
+The spine carries 1,536 vertical wires (two ports, two directions, 256 bits,
+and the 512-bit pass-through). Its vertical layers M5 and M7 give 1,260 and
+945 tracks in 60.48 um, so the wires take 70% of them and M3 is left to the
+cells. The south band's horizontal layers M4 and M6 give 945 tracks in 25.92
+um, against the 518 wires that cross it on each side of the spine when half of
+the two ports' 1,036 pins lie on each side. The slice rows start at y = 25.92,
+138.24, 250.56 and 362.88 um.
+
+The spine holds the crossbar chains, the scoreboard and sequencer at
+mid-height (y about 233 um), the register bus and the pass-through. The
+pass-through enters at the north edge within the spine, is registered at
+y = 311.04 and 155.52 um (two thirds and one third of the height), and
+leaves at the south edge within the spine, three clk_ft cycles edge to edge.
+Each leg is about 155 um long and has 1.0 ns less 30 ps of uncertainty and
+425 ps of outside delay for the first and last, which buffered M7 wire
+meets. The south band holds the scale-out and AHB logic and their pins.
+
+Signals route on M1 to M6 in the slices and to M7 at the top, and the top's
+M7 signal routing stays in the spine, the channels and the south band.
+Every object in the floorplan, pin and grid scripts is found by query.
+
+7. Power
+========
+
+Each macro is planned at 3 mW on top of its Liberty power, 24 mW a slice and
+192 mW for the engine. The static drop limit of 2.5% per rail is divided as
+0.7% in the slice and 1.8% at the top, which at the nominal 0.7 V are 4.9 mV
+and 12.6 mV. The drops add, because the slice's grid hangs from the top's.
+
+The slice's grid runs to M6 in horizontal stripes, and the top's mesh uses M8
+(horizontal) and M9 (vertical). M6 and M8 both run horizontally, so vertical
+M7 power straps over the slices join the slices' M6 power pins to M8, and the
+top's M7 signal routing stays outside the slices. The slice's IR run is fed
+at the points where the M7 straps land on its M6 pins, given as voltage
+sources. The top's run is fed from a staggered bump pattern on M9, VDD and
+VSS alternating on a regular pitch across the die, and counts each slice
+with its own run's power.
+
+8. Test
+=======
+
+Every flop is a scan flop (SDFH), swapped in after the floorplan and
+stitched by location after the first global placement. SDFH has only a QN
+output, so each cell inverts, and a chain of an odd number of cells inverts
+its pattern. Clock gates are ICG cells behind a wrapper with their test
+enable on ``scan_en``. Chains stay within one clock domain. There are 26
+chains as the interface specification, section 3.5, gives: two per slice of
+about 2,050 flops each, eight on the top's clk_link registers, one on the
+1,024 pass-through registers and one on the clk_fab registers. At 100 MHz the
+longest chain shifts in about 20.5 us. The project's own scripts flush every
+chain in simulation.
+
+9. Risks
+========
+
+The 5-cycle staging read, the 8-cycle minimum crossbar read and the 3-cycle
+pass-through cannot be pipelined away. The pass-through clock has its own
+tree across the full height of the die. Each slice has 4,168 macro signal
+pins on eight edges of 46.8 um. The send buffers add about 4,100 flops to the
+top, which its cell estimate must include.
+
+10. Verification
+================
+
+10.1 Testbench runs
+-------------------
+
+The self-checking testbench is written from this specification and the
+interface specification by someone other than the RTL's author, and tests
+the slices where they stand. Its scale-out peer returns credits as a second
+engine would, only for space that it holds. The runs are the following.
+
+- Workload. The sustained all-gather of section 2.1 for at least 100 blocks,
+  slices alternating ports, at queue depths 4 and 8. It prints
+  ``FIGURE block_cycles N`` with N at most 256, and the largest occupancy of
+  every skid buffer and of the segment pool.
+- Resets. Each reset alone and both together, at the minimum length, from a
+  random start state, in mid-traffic, in each cycle of a register handshake,
+  and with an access in the first cycle after each reset ends.
+- Link reset at every beat of a shard, with credits outstanding, then the
+  first transfer after it. The same at the neighbouring station, where the
+  receiver that stays up must report a framing error and drop the shard.
+- Reception enable. Traffic on the ring at power-up before CTRL.RX_ENABLE
+  is written, and a framing error followed by re-arming. The first shard
+  after arming is shard 0 of the first block.
+- Register writes. Each reset alone at its minimum length in each cycle of
+  a write handshake, with the number of writes that took effect checked.
+- Read latency. Five cycles from ``xb_rd_req`` to ``xb_rd_valid`` in RTL
+  simulation and on the routed slice's netlist.
+- Scale-out. Two ports with unequal delays into one slice, ``peer_up``
+  falling mid-shard with the receive buffer full, and a beat without a
+  credit.
+- The models' counterexamples, each as a directed test (section 10.2).
+
+10.2 Models
+-----------
+
+The block lifecycle is checked in two Murphi models before the scoreboard,
+sequencer and queue RTL are written. ``make model`` runs them outside CI with
+a limit of 300 s each on two threads, and fails on any error, deadlock or
+time-out. Deadlock is a state from which no rule changes the state. A model
+whose blocks have all left starts again, so that a finished run is not taken
+for a deadlock.
+
+The message model (``lifecycle.m``) holds two engines of two slices. A block
+is two shards, and shard k of a received block goes to slice k. Each slice has
+two phase-1 segments and one reserved segment per port, and each port a
+receive buffer of one beat. A shard is two beats in the two-port join, so that
+the buffer is smaller than a shard as in the design, and one beat in the
+one-port join. Every unit acts on its own, so every delay, and every
+difference in delay between the two ports, is covered. A message that its
+receiver does not expect in its state is an error: a stage report for a tag
+that is not allocated or a shard already staged, a beat without a credit, a
+phase-2 write into a segment that is not free, a beat that does not continue
+its shard, and a free pulse for a reserved segment not in use. The model runs
+in two joins.
+
+- One port. Each engine sends to the other on port 0. Slice 0's ring brings
+  two blocks and slice 1's one, and block 0 of each slice is sent, so the two
+  slices meet on one send queue and a sent block holds all of its slice's
+  phase-1 segments while the next block waits for them.
+- Two ports. Engine 0 sends block 0 of slice 0 on port 0 and blocks 0 and 1
+  of slice 1 on port 1. Engine 1 forwards them in the order port 0, port 1,
+  port 1 after its own phase-1 shard, so that the faster port can bring two
+  shards into a slice before the slower port's first.
+
+The pipeline model (``scoreboard.m``) runs the scoreboard of section 1.3
+cycle by cycle, with its entry table, free vector, two report register
+stages, release arbiter, send queues, send engines and send buffers, and
+only the stall of the release arbiter and the wait for the other port. It
+holds two slices of two tags and three blocks each, so that block 2 reuses
+the tag of block 0. Block 0 of slice j is sent on port j, block 1 on the
+other port and block 2 is not sent. A slice has three phase-1 segments,
+blocks are two shards of two beats, the descriptor queue holds two entries
+and the send buffer two beats. In every cycle each slice may or may not stage
+a shard and each port may or may not receive a credit, so reports for one
+tag may arrive in consecutive cycles.
+
+The message model also computes, from the descriptors alone, which kind of
+shard each egress place must carry, and checks every forward against it.
+The models check the properties in the following table.
+
+=============  ==============================================================
+Property       Check
+=============  ==============================================================
+ownership      a segment is taken only when no pending forward or send needs
+               it, a reserved segment is used only by its own port, a tag is
+               allocated only when free, and two ports never read one slice
+data           every forwarded or sent shard is the one staged in its
+               segment, and a phase-2 shard is the one its port sent
+order          phase-1 shards leave in arrival order, phase-2 shards at the
+               place and from the port that the descriptors give
+credits        credits held, in flight and used never exceed the buffer
+deadlock       every reachable state can progress until all blocks have left
+=============  ==============================================================
+
+The results are given in the following table, with two threads.
+
+=============================  ===========  ========  =========
+Model                          States       Time      Result
+=============================  ===========  ========  =========
+message model, one port        4,438,912    101 s     no error
+message model, two ports       1,314,032    42 s      no error
+pipeline model                 337,506      25 s      no error
+=============================  ===========  ========  =========
+
+Every check was seen to fail on a planted fault. The faults and the shortest
+counterexamples that the models gave are given in the following table. Each
+counterexample is a directed testbench test against the design, which must
+pass it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Planted fault
+     - Counterexample
+     - Bench test
+   * - no phase-2 reserve, phase 2 takes phase-1 segments
+     - Both engines stage a sent block in slice 0, which fills its phase-1
+       segments. Each sends the first beat of that block, which waits in
+       the other's receive buffer for a segment in slice 0. Credits stop in
+       both directions (deadlock, design review finding 3).
+     - Two engines joined by one port, each sending while its slice 0 is
+       full of a sent block.
+   * - one pair of phase-2 segments open to both ports
+     - Port 1 writes shard k of its first and second blocks into both
+       segments of every slice while port 0's first beat waits in its
+       buffer. Every slice's egress waits for port 0's shard (deadlock,
+       second review case 2).
+     - REMOTE with COUNT 4, FIRST_PORT 0 and ALTERNATE 1, port 0's peer
+       held back until port 1's peer has sent both its blocks. The egress
+       must carry the four remote shards in descriptor order.
+   * - one credit granted for the reserved segment besides the buffer
+     - The sender sends two beats on two credits, and the second arrives
+       while the first is still in the receive buffer (overflow, second
+       review case 3).
+     - Peer at full rate while a slice's reserved segment waits for its
+       egress place. No more than 8 credits are ever outstanding and no
+       beat is lost.
+   * - phase-1 shards leave without waiting for the phase-2 shard's place
+     - A slice forwards block 1's shard before the remote shard that its
+       descriptor places after block 0's.
+     - Remote shards held back on the port while phase-1 traffic runs, and
+       the egress checked against the descriptors with no tags.
+   * - phase-2 shard written into the other port's reserved segment
+     - A shard from port 1 lands in port 0's segment, which the crossbar
+       still counts as free.
+     - Both ports into one slice at once, each shard checked on egress.
+   * - sequencer ignores the free vector
+     - Block 2 is pushed on block 0's tag while block 0 still holds it.
+     - Send one block in four on a slice whose port has no credits, and
+       check that block 4's descriptor waits.
+   * - tag freed at release instead of after the send
+     - Block 0's entry is cleared at its release while its segments still
+       wait for the send, so block 2 can take the tag and the send would
+       read block 2's segments.
+     - As above, with block 0's send held until block 4 has staged, and
+       the data sent checked to be block 0's.
+   * - send starts without looking at the other port
+     - Block 1 of a slice starts on one port while block 0 of the same
+       slice is still being read on the other.
+     - Two blocks of one slice on two ports, the first held by credits.
+
+The design as specified gave no counterexample. The pipeline model also shows
+that a slice never has two unstarted blocks queued on the two ports, because
+two sent blocks need more phase-1 segments than the slice has (16 of 14 in the
+design). Two ports therefore never start on one slice in the same cycle, and
+the wait for the other port only ever meets a block in progress.
+
+The following decisions were made in writing the models.
+
+- A ring shard is staged in one step, and the scoreboard takes its report in
+  the same step in the message model. The timing of reports is left to the
+  pipeline model. A first message model that passed reports as messages and
+  ran the two-port join in both directions ran past five minutes and was cut
+  down to this form.
+- Segments are interchangeable, so the free list hands out the lowest free
+  one.
+- Phase-1 ownership is checked in the step that takes a segment, which is
+  the only step that can break it. As a state invariant it made the run four
+  times slower.
+- The message model gives every block its own tag, and the pipeline model
+  covers tag reuse.
+- The pipeline model does not model link egress. A shard without a send is
+  freed when it is staged, and a sent shard when its send reads its last
+  beat.
+
+The models leave out resets, abort and ``cfg_flush``, reception enable and
+framing errors, ``peer_up``, the skid buffers and bank conflicts, the read
+latency and the crossbar chain, and the full sizes (eight slices, 32 tags,
+14 phase-1 segments, 32-beat shards). The testbench covers them.
+
+10.3 Review coverage
+--------------------
+
+Every finding of the design review is covered by a run named in the design
+review table.

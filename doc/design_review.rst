@@ -175,3 +175,56 @@ in the following table.
        sections 7.1 and 7.5).
      - Neighbour reset at every beat of a shard, and ``peer_up`` falling
        with the buffer full.
+
+3. RTL review
+=============
+
+The RTL as built was compared with the plan. Where it departs from the
+architecture, the change was reviewed in the same way, with the failing case
+that it can cause. The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 17
+     - The send buffer of 8 beats per port was not built, so the 8-cycle
+       crossbar read lies inside the scale-out credit loop. A channel whose
+       round trip makes the loop longer than 16 cycles drops the port below
+       half rate, and the workload misses one block per 256 cycles.
+     - medium
+     - The buffer would add about 4,100 flops and take the top past its
+       36,000-cell limit, since the top synthesizes to about 33,700 cells
+       with registers kept. Reads are issued only against a credit, with 8
+       cycles from every row, and the channel's round trip is an
+       integration requirement: at most 3 cycles between two engines, or a
+       credit within 7 cycles of the beat for another peer (design
+       specification, section 2.4).
+     - Workload run, whose scale-out peer returns credits as a second
+       engine would.
+   * - 18
+     - The crossbar chains have one register stage per two slice rows
+       instead of one per row. The segment from the north stage to the
+       port's send register carries about 390 um of wire in one cycle, and
+       the receive chain's middle segment about 320 um, which can fail
+       clk_link setup at the top.
+     - medium
+     - One stage per row gave 36,800 cells in the first synthesis, over the
+       top's limit. The stages are held by placement guides at the channel
+       between rows 0 and 1, the middle of row 3 and the south band.
+     - Placed and routed timing of the top at SS.
+   * - 19
+     - ``link_tx_ready`` has no pin register, against the plan's registered
+       slice inputs. It arrives 370 ps into the cycle and drives the egress
+       output register's clock-gate enable, which can fail setup at the
+       gate.
+     - low
+     - A registered ready would halve the egress rate. The path inside the
+       slice is held to about 540 ps less the gate's setup (design
+       specification, section 5.2).
+     - Slice timing at SS with the link budget, and the flat timing.

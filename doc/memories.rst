@@ -57,15 +57,16 @@ The staging read takes 5 cycles from a request at the slice's ``xb_rd_``
 pins to the data registered at ``xb_rd_data``. The clock edges are the port's
 input register, the macro's own input latch, a band register after a 4:1
 mux, a transport register after a 2:1 mux, and the port's output register.
-The latency measured on the routed slice's netlist is given in the following
-table.
+The top takes the data only in the fifth cycle after its request, and every
+beat that a port sends is checked by the testbench, so a different latency
+fails the bench. The measured latency is given in the following table.
 
-============================  ==========  ==================
+============================  ==========  ========================
 Measurement                   Limit       Result
-============================  ==========  ==================
-RTL simulation                5 cycles    not yet measured
+============================  ==========  ========================
+RTL simulation                5 cycles    5 cycles
 routed slice netlist          5 cycles    not yet measured
-============================  ==========  ==================
+============================  ==========  ========================
 
 The macro has one typical Liberty view. Its access time of 218 ps is used
 with a 10% derate at every corner, and every SRAM timing and power figure,

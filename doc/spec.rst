@@ -50,31 +50,41 @@ through the register port.
 The slice contains the link ingress and egress pipelines, the intra-node and
 inter-node descriptor queues with their address generators, the segment free
 list, the bank arbiters and skid buffers, and eight staging banks. Every
-input is registered at the slice's pin and every output comes from a
-register. The descriptor queues are ``DESC_ENTRIES`` deep (4 to 12, default
-8).
+input is registered at the slice's pin except ``link_tx_ready`` (section
+3.2), and every output comes from a register. ``rst_n`` is registered once at
+its pin and resets the whole slice from that register. The descriptor queues
+are ``DESC_ENTRIES`` deep (4 to 12, default 8).
 
-1.2 Crossbar and send buffers
------------------------------
+1.2 Crossbar
+------------
 
-Each scale-out port has a crossbar chain down the spine in each direction. In
-the send direction the chain has one register stage at each slice row, which
-merges the data of the row's west and east slices with the data from the row
-above. The port's read scheduler, in the south band, sends a block's 256
-read requests in shard and beat order to one slice, one a cycle. A request
-takes one register stage to reach the row and five cycles in the slice
-(section 3.3), and the data takes one merge stage per row down to the south
-band and the port's send buffer. The read latency is therefore 11 cycles from
-row 0 (north) down to 8 cycles from row 3. The scheduler starts a block from
-another row early by the difference, so that beats follow each other without
-a gap.
+Each scale-out port has a crossbar chain down the spine in each direction.
+A chain has two register stages, one serving slice rows 0 and 1 and one
+serving rows 2 and 3. In the send direction the second stage is the port's
+send register, which drives ``tx_data``. The port's read scheduler, at
+mid-height, issues a block's 256 read requests in shard and beat order to one
+slice, at most one a cycle, and each only against a send credit. A request
+passes one request register for rows 0 and 1, or two for rows 2 and 3, so
+that every row gives the same latency. The cycles from issue to the beat at
+the port's pins are given in the following table.
 
-Read data cannot be stalled, so every read is made against a free place in
-the port's send buffer of 8 beats, and a beat leaves the send buffer only
-against a credit. The buffer separates the fixed read latency from the credit
-loop (section 2.4). In the receive direction the port's receive buffer of 8
-beats feeds a chain that taps each row, and a shard is written into its slice
-through the ``xb_wr_`` port.
+==========  ==================  ==========  =============  =====
+Rows        Request registers   Slice read  Chain stages   Total
+==========  ==================  ==========  =============  =====
+0 and 1     1                   5           2              8
+2 and 3     2                   5           1              8
+==========  ==================  ==========  =============  =====
+
+Because every row has the same latency, reads from different slices reach
+the port in the order in which they were issued, and the port needs no send
+buffer. Read data cannot be stalled, and the credit taken at issue gives
+every beat a place at the peer. The credit loop therefore contains the read
+(section 2.4).
+
+In the receive direction the port's receive buffer of 8 beats feeds the
+chain's south stage, which taps rows 2 and 3, and the north stage takes only
+the beats for rows 0 and 1. A shard is written into its slice through the
+``xb_wr_`` port.
 
 1.3 Scoreboard
 --------------
@@ -86,8 +96,8 @@ The scoreboard holds one entry per tag (32 tags, slice j owning tags 4j to
 Field      Width   Meaning
 =========  ======  ===========================================================
 valid      1       the tag is allocated to a block
-staged     8       bit s set: shard s is staged
-segment    8 x 4   the segment that holds each shard
+count      4       shards staged, 0 to 8
+segment    8 x 4   the segment of each shard, shifted in by staging order
 send       1       the block is sent after release
 port       1       the port for the send
 released   1       the block has been released
@@ -95,34 +105,60 @@ released   1       the block has been released
 
 The scoreboard is a pipeline on clk_link with the following stages.
 
-1. Allocate. The sequencer pushes an intra-node descriptor only when its tag
-   is free, and sets the entry valid with ``staged`` clear in the same cycle.
-   The free vector that the sequencer reads is registered, so a tag freed in
-   cycle t can be allocated again in cycle t+1 at the earliest.
-2. Report. Each slice's ``sb_stage_*`` outputs are registered once more in
-   the spine row stage. Up to eight reports arrive in one cycle, one per
+1. Allocate. The sequencer pushes an intra-node descriptor only when the
+   valid bit of its tag is clear, and sets the entry valid with ``count``
+   clear in the same cycle. A tag freed in cycle t can be allocated again in
+   cycle t+1 at the earliest.
+2. Report. Each slice's registered ``sb_stage_*`` outputs are registered once
+   more at the scoreboard. Up to eight reports arrive in one cycle, one per
    slice, and they address eight different entries because each slice owns
-   its own four tags. The entry is read, updated and written in the same
-   cycle, so no bypass is needed. A report for an entry that is not valid, or
-   for a shard already staged, is an error.
-3. Release. An entry whose ``staged`` field is full is released in the next
-   cycle. A block without ``send`` is counted in RELEASED and its tag is
-   freed in that cycle. A block with ``send`` raises a request to its port's
-   release arbiter, which pushes one tag a cycle into the port's send queue,
-   the lowest slice index first. A request that loses stays raised, so this is
-   the only stall of the pipeline.
-4. Send. The send queue is a FIFO of 32 tags per port, which cannot fill
-   because there are only 32 tags. The read scheduler pops the head tag when
-   the previous block's last read has been made and the other port is not
-   reading the same slice, and reads the segments from the entry.
-5. Free. The tag is freed when the read of beat 31 of shard 7 has been
-   made. The count in SENT follows.
+   its own four tags. The ingress stages a block's shards in shard order, so
+   each report shifts its segment number into the entry and
+   ``sb_stage_shard`` is not used. ``count`` stops at 8, and a report for an
+   entry that is not valid is ignored.
+3. Release. An entry that is valid, full and not yet released sets a ready
+   flag, which is registered. One entry is released a cycle, the lowest tag
+   first, and its flag is masked in the same cycle. Every release is counted
+   in RELEASED. A block without ``send`` frees its tag at the release, and a
+   block with ``send`` is pushed into its port's send queue in the next
+   cycle. An entry that waits for its turn is the only stall of the
+   pipeline.
+4. Send. The send queue holds up to 32 tags per port in release order, so it
+   cannot fill. The read scheduler pops the head tag, claims the block's
+   slice unless the other port holds it (port 0 first when both claim one
+   slice in the same cycle), loads the eight segment numbers from the entry
+   and then issues the reads. The ports share one segment look-up on
+   alternate cycles.
+5. Free. The tag is freed in the cycle after the read of beat 31 of shard 7
+   is issued. SENT counts the block 8 cycles after that read, when the beat
+   has left the port, and DONE waits for the same point.
 
 Because a tag is allocated by the sequencer and freed only after release
 and send, the stage reports of block b+4 can never meet the entry of block b
-on the same tag. In the workload a sent block's tag is free at most 672
-cycles after its release (section 2.2), and block b+4 needs it 768 cycles
-after that release, so the wait for a tag never stalls the ingress.
+on the same tag. In the workload the blocks on one port are 512 cycles
+apart, so a sent block starts soon after its release and its tag is free
+about 530 cycles after the release at half rate. Block b+4 needs the tag 768
+cycles after that release, so the wait for a tag never stalls the ingress.
+
+1.4 Size
+--------
+
+The first synthesis kept every register and mapped to LVT and RVT cells at
+SS. Its cell counts against the limits and the plan's estimates are given in
+the following table.
+
+=========================  ==========  ==========  ==========
+Level                      Cells       Limit       Estimate
+=========================  ==========  ==========  ==========
+slice, DESC_ENTRIES = 4    23,398      42,000      21,000
+slice, DESC_ENTRIES = 8    23,455      42,000      21,000
+slice, DESC_ENTRIES = 12   23,950      42,000      21,000
+top, slices excluded       33,701      36,000      18,000
+=========================  ==========  ==========  ==========
+
+Both levels are within their limits and above the estimates. The slice count
+barely moves with the queue depth, so ``DESC_ENTRIES`` stays at 8, the
+planned value and the default.
 
 2. Throughput
 =============
@@ -175,8 +211,8 @@ free-list return                     1         a segment freed in cycle t is
 total                                12        of 14
 ===================================  ========  ===============================
 
-The sent block releases one segment for every 32 beats sent, at the send
-buffer's rate of at least 0.5 beat a cycle, so it frees all eight within 512
+The sent block releases one segment for every 32 beats sent, at the port's
+rate of at least 0.5 beat a cycle, so it frees all eight within 512
 cycles of its start. A port that is busy with another slice's block adds at
 most one block time (512 cycles) of waiting. Blocks that are not sent never
 hold more than three segments, so the total stays at 12 during the whole
@@ -185,7 +221,8 @@ starting to stage before the first has left, which the workload never does.
 A slice that sends every block, or every second block while its port is busy
 with another slice, runs out of phase-1 segments, and its ingress then waits
 for a free segment. That lowers the throughput but cannot deadlock, because
-a send waits for no phase-1 segment.
+a send waits for no phase-1 segment. The workload run reports a largest pool
+occupancy of 11 segments.
 
 2.3 Phase-2 reserve
 -------------------
@@ -206,7 +243,7 @@ always the next one that its slice will forward from that port, so a shard
 from one port can never block the other port's earlier shard. With one pair of
 segments open to both ports, a port with the shorter delay fills both with
 shards that the egress order places after the other port's pending shard, and
-both engines stop. The message model finds that case (section 10.2).
+both engines stop. The message model finds that case (section 11.2).
 
 Credits are granted only against the receive buffer, never against slice
 segments. A credit granted against a segment lets a beat arrive that the
@@ -215,35 +252,42 @@ buffer cannot hold while the buffer's head waits for that segment.
 2.4 Credit loop and receive buffer
 ----------------------------------
 
-The credit loop runs from a beat leaving the receive buffer to the arrival of
-the beat that the returned credit allows. Its clock edges, with the two
-engines' ports joined directly, are given in the following table.
+A port has no send buffer, so the crossbar read lies inside the credit loop.
+The loop runs from a credit at the sender's ``tx_credit`` pin to the credit
+that the peer returns for the beat that it allowed. The clock edges of two
+engines joined directly are given in the following table.
 
-===================================================  ======
-Edge                                                 Cycles
-===================================================  ======
-receive buffer read, credit pulse formed             1
-``rx_credit`` output register                        1
-peer's ``tx_credit`` input register                  1
-peer's credit counter and send buffer read           1
-peer's ``tx_data`` output register                   1
-``rx_data`` input register, buffer write             1
-total                                                6
-===================================================  ======
+==============================================================  ======
+Edge                                                            Cycles
+==============================================================  ======
+credit counter, loaded from the ``tx_credit`` pin               1
+read issue to the beat at ``tx_data`` (section 1.2)             8
+peer's receive buffer, written from the ``rx_data`` pins        1
+peer's buffer read by the crossbar writer, credit formed        1
+peer's ``rx_credit`` output register                            1
+total                                                           12
+==============================================================  ======
 
-With 8 credits the port sends 8 beats per loop. It runs at full rate for a
-loop of up to 8 cycles, so the channel may add 2 cycles in all, and at half
-rate for a loop of up to 16 cycles, so the channel may add 10 cycles (about
-9.4 ns) in all for the two directions. The scale-out channel must stay within
-that for the workload.
+With 8 credits the port sends 8 beats per loop, so the workload's half rate
+holds for a loop of up to 16 cycles. The engine as a receiver takes one cycle
+more for the first beat of each shard, because a shard is launched into its
+slice a cycle before its first beat moves. At a loop of exactly 16 cycles
+that cycle costs about 0.2% of the rate, so two engines need a loop of 15
+cycles at most. The scale-out channel is therefore limited as follows, which
+is an integration requirement.
 
-The send buffer is refilled through the read latency. A place freed in cycle
-t is seen in cycle t+1, a read goes out in cycle t+2, and its data arrives 8
-to 11 cycles later. So 8 places sustain 8 / 13 = 0.62 beat a cycle from the
-north row and 8 / 10 = 0.8 from the south row. Both exceed the half rate
-that the workload needs. Without the send buffer the read latency would sit
-inside the credit loop, which would then take 14 to 17 cycles with no channel
-at all and miss the half rate from the north row.
+- Between two engines the channel may add at most 3 cycles (2.8 ns) in all,
+  counting the beat's direction and the credit's.
+- A peer of another kind must return each credit within 7 cycles of the
+  beat at the engine's ``tx_data`` pins, channel included.
+
+A loop of 11 cycles sustains 0.73 beat a cycle and one of 17 cycles 0.47, so
+a longer channel lowers the send rate in proportion.
+
+In the receive direction the buffer holds 8 beats and a credit is returned
+for each beat that leaves it. The phase-2 writes take beats from the buffer
+as fast as they arrive while a shard is being written, so the buffer fills
+only when a shard waits for its reserved segment or for the other port.
 
 2.5 Bank accesses
 -----------------
@@ -278,24 +322,46 @@ slice, which serve two accesses a cycle against the four streams.
 Each bank has one arbiter. The crossbar read always wins, because its
 latency is fixed and its address goes to the macro with no arbitration
 register. The ingress write, egress read and crossbar write lose a conflict
-in that order of priority and hold the losing beat in a skid buffer of two
-beats of their own.
+and wait in skid buffers of their own. A stream that holds a waiting beat
+may use a second free bank in the same cycle for its next beat, which
+belongs to a different bank. A stream that loses to the crossbar read while
+both walk the banks in step keeps one beat waiting, and when the crossbar
+read ends or pauses the stream uses two banks in one cycle and its skid
+buffer empties, so a slip is never permanent.
 
-A stream that holds a waiting beat may, in the same cycle, send its next beat
-to that beat's bank, which is always a different one. A stream that loses to
-the crossbar read while both walk the banks in step keeps one beat in its
-skid buffer, because every cycle it writes the waiting beat into the bank
-that the crossbar read has just left. When the crossbar read ends or
-pauses, the stream uses two banks in one cycle and its skid buffer empties,
-so a slip is never permanent. The ingress write loses only to the crossbar
-read and holds at most one beat. The egress read can lose to both and holds
-at most two. The crossbar write can wait longer, and then holds its chain
-and the port's receive buffer, which only delays the port's credits.
+The crossbar write has no back-pressure towards the port. Once 3 of its
+entries wait, it goes ahead of the ingress write and the egress read from
+the next cycle, below the crossbar read only, until it drains. The skid
+depths and the largest occupancy that the workload run reports are given in
+the following table.
 
-Because a waiting beat can be passed by the next one, writes may land out of
-order, and the egress read puts its data back in order in a two-beat register
-before the output register. The workload run reports the largest occupancy
-of every skid buffer.
+==============  =====  ==============
+Stream          Depth  Workload peak
+==============  =====  ==============
+ingress write   5      3
+crossbar write  5      4
+egress read     4      4
+==============  =====  ==============
+
+A full egress skid buffer only holds back the next egress read, and the
+workload still meets its rate. Because a waiting beat can be passed by the
+next one, reads may return out of order. The egress read returns even and
+odd beats into two 4-beat lanes of an 8-beat egress buffer, which the output
+register takes in turn, so the beats leave in order. The egress reads ahead
+against space in that buffer.
+
+An egress that has run dry starts its next phase-1 shard 7 cycles after that
+shard is staged. The margin absorbs the jitter that bank conflicts add to
+the staging latency, which would otherwise cost a bubble on link egress each
+time the latency grew, and it sets the egress read about four banks behind
+the ingress write at full rate.
+
+``link_tx_ready`` is used as it arrives, without a pin register. It drives
+the clock-gate enable of the output register and the egress buffer's read
+pointers. A registered ready would be a cycle late, and the output register
+could then load only in every second cycle to keep ``link_tx_valid`` held
+while ready is low, which halves the rate. Its input budget is given in
+section 5.2.
 
 3.3 Read path
 -------------
@@ -362,13 +428,12 @@ Stage                                      Top units                Slices
 synchronizer                               2                        2
 spine fan-out register                     1                        1
 slice ``rst_n`` pin register               none                     1
-slice fan-out register                     none                     1
-depth                                      3                        5
+depth                                      3                        4
 =========================================  =======================  ==========
 
 Assertion and release travel the same stages, so every register is held in
 reset for the length of the synchronized pulse, and the slices enter and
-leave reset two cycles after the top units. ``ahb_hresetn`` is released on a
+leave reset one cycle after the top units. ``ahb_hresetn`` is released on a
 clk_fab edge and acts on the fabric logic directly. It is synchronized into
 clk_link by two stages for the link side of the register handshake.
 
@@ -382,9 +447,9 @@ four conditions in the worst alignment of the clocks.
 
 1. The clk_fab synchronizer must capture it.
 2. Every link-domain unit must be in reset at some common cycle. The slices
-   are two cycles behind the top units, their registered outputs reach the
-   top one cycle later, and one more cycle is allowed for the capture, which
-   is 5 clk_link cycles.
+   are one cycle behind the top units, their registered outputs reach the
+   top one cycle later, one more cycle is allowed for the capture, and the
+   common cycle itself takes one, which is 4 clk_link cycles.
 3. ``so*_up`` must stay low for 3 clk_link cycles, which the peer's
    ``peer_up`` synchronizer needs, plus one for the capture.
 4. The fab side clears its request toggle at most 6.1 ns after the
@@ -399,16 +464,16 @@ The resulting lengths are given in the following table.
 Condition  Derivation                        W at least
 =========  ================================  ==========
 1          2.0 ns and the aperture           2.1 ns
-2          5 x 0.9412 ns                     4.7 ns
+2          4 x 0.9412 ns                     3.8 ns
 3          4 x 0.9412 ns                     3.8 ns
 4          6.1 ns less 1.9 ns                4.2 ns
 =========  ================================  ==========
 
-The largest is 4.7 ns, which is three clk_fab cycles. The specified minimum
+The largest is 4.2 ns, which is three clk_fab cycles. The specified minimum
 of 16 clk_fab cycles (interface specification, section 2) covers it, and
 also covers every step done one after another: 6.1 ns to clear the fab
-toggle, 2.8 ns through the link request synchronizer, 4.7 ns of the reset
-pipeline and 6 ns for LINK_READY to return, 19.6 ns in all.
+toggle, 2.8 ns through the link request synchronizer, 3.8 ns of the reset
+pipeline and 6 ns for LINK_READY to return, 18.7 ns in all.
 
 ``ahb_hresetn`` is asserted and released on clk_fab edges and must meet two
 conditions.
@@ -470,32 +535,33 @@ the top adds only a short wire between the pin and the slice's pin register.
 5.2 Slice budgets
 -----------------
 
-The slice's port budgets are derived from the clock arrivals, measured from
-the slice's ``clk_link`` pin. The top's spine registers are clocked at the
-slice's insertion delay I (the top's tree reaches the slice pin I earlier
-than its leaves), and the slice's own registers are also clocked at I, with a
-skew allowance s between them. An input launched by a spine register
-therefore arrives at I + t_cq + wire, and an output must arrive before the
-spine register captures at I + T. The budgets in the following table use
-the planning values I = 140 ps at SS and 70 ps at FF, s = 20 ps, a flop's
-clock-to-output delay of 90 ps at SS and 35 ps at FF, setup 55 ps and hold
-5 ps, and a wire of 40 ps at SS and 5 ps at FF.
+The slice's budgets count from the mean clock arrival at its own registers.
+The top's tree reaches each slice's ``clk_link`` pin earlier than its own
+leaves by the slice's insertion delay, so the top's leaf registers and the
+slice's registers see one mean arrival. Each budget is then the top's launch
+or capture time plus the wire between the two registers. The budgets are
+derived in the following table.
 
-=================  ===================================  ========
-Budget             Derivation                           Value
-=================  ===================================  ========
-input delay max    I + s + t_cq + wire (SS)             290 ps
-input delay min    I - s + t_cq + wire (FF)             90 ps
-output delay max   wire + setup + s - I (SS)            -25 ps
-output delay min   -(I + s + hold - wire) (FF)          -90 ps
-=================  ===================================  ========
+======================  ============================================  =======
+Budget                  Derivation                                    Value
+======================  ============================================  =======
+link, in and out, max   top budget 330 ps, port buffer and stub 40    370 ps
+link, in and out, min   held at the top                               0 ps
+spine inputs, max       spine t_cq 47, 110 um of repeated wire 50,    130 ps
+                        skew 30
+spine inputs, min       fast launch 20 less skew 30                   -10 ps
+spine outputs, max      wire 50, skew 30, setup 25, rounded up to     130 ps
+                        the inputs' value
+spine outputs, min      hold 10 and skew 30, covered inside           -40 ps
+======================  ============================================  =======
 
-The hold margin at a slice input is then 90 - (70 + 5 + 8) = 7 ps, and at a
-spine register fed by a slice output (70 + 35) - 90 - 8 = 7 ps. A budget that
-counted only the wire would put the minimum input delay near 5 ps and miss
-hold by about the insertion delay. The planning values are replaced by the
-slice's measured insertion and the top's measured leaf arrival once both
-trees are built, and the flat timing checks both directions at SS and FF.
+The skew of 30 ps is the port skew that sign-off allows. A budget that
+counted only the wire would miss hold at the slice's inputs by about the
+insertion delay. ``link_tx_ready`` has no pin register (section 3.2), so its
+path to the output register's clock gate and the egress buffer's pointers
+must fit in 941.2 ps less the 370 ps budget and 28 ps of uncertainty, about
+540 ps less the gate's setup. The flat timing checks both directions at SS
+and FF.
 
 6. Floorplan
 ============
@@ -507,53 +573,58 @@ Utilization is the routed slice's standard-cell area, with taps, tree and
 repair buffers and without fill, over the core area less the macros. It
 must be 52%. The grid is the row height and routing pitches' common multiple,
 8.64 um in y and 1.728 um in x, and every slice size and origin, macro origin
-and channel lies on it. The slice's area is derived in the following table.
+and channel lies on it. The slice's area is derived from the first synthesis
+in the following table.
 
 ========================================================  ===========
 Item                                                      Area (um2)
 ========================================================  ===========
 eight macros, 33.25 x 46.8 um                             12,449
-synthesized cells, about 21,000                           3,800
-scan, 4,100 flops from 0.292 to 0.365 um2 each            300
+synthesized cells, 23,455                                 3,660
+scan, 7,700 flops from 0.292 to 0.365 um2 each            560
 clock tree and the bank tap                               40
 hold repair, about 1,000 buffers                          60
-timing repair and resizing, 5%                            190
+timing repair and resizing, 5%                            210
 taps                                                      90
-routed cells                                              4,480
-core at 52%: 12,449 + 4,480 / 0.52                        21,064
+routed cells                                              4,620
+core at 52%: 12,449 + 4,620 / 0.52                        21,334
 ========================================================  ===========
 
-A core of 190.08 by 103.68 um (19,707 um2) holds only 3,774 um2 of routed
-cells at 52%, which is synthesis alone, and would land at 62% once scan,
-tree and repair are added. The trial outline keeps the height, which sets the
-top's row pitch, and is 203.904 by 103.68 um (118 by 12 grid steps, 21,141
-um2), giving 51.5%. The outline fixed at RTL freeze is taken from the first
-full pass, and each further 100 um2 of routed cells widens it by one grid
-step.
+Placement holds about 5,050 um2 of cells, more than the 4,310 um2 that the
+table gives for synthesis, scan and taps. An outline of 110 by 12 grid steps
+(190.08 by 103.68 um) placed at 72% and overflowed its horizontal layers 3.8
+times, so the trial outline is 116 by 14 grid steps, 200.448 by 120.96 um
+(24,246 um2), which places at 43%. The extra height opens a channel of
+22.32 um between the macro rows for the horizontal buses. With the table's
+allowances for the tree and repair, the routed slice would land near 46% in
+the trial outline. The outline fixed at RTL freeze is taken from the first
+full pass so that the routed slice lands at 52%, and each 110 um2 of routed
+cells more or less moves it by one grid step in x.
 
 6.2 Macro arrangement
 ---------------------
 
 The macros stand in two rows of four, the south row at y = 0 and the north
-row at y = 51.84 um, the grid point nearest the north edge, so that 5.04 um
-remain above it and between the rows. From the link edge inwards each row
-holds a link band, a back-to-back pair (R0 then MY), a centre band, a second
-pair and a crossbar band, so that every macro's pin edge faces a logic band.
-The macro origins are given in the following table, in the slice's R0
-coordinates with the link edge at x = 0.
+row at y = 69.12 um, the highest grid point that fits, so that 5.04 um remain
+above it. From the link edge inwards each row holds a link band, a
+back-to-back pair (R0 then MY), a centre band, a second pair and a crossbar
+band, so that every macro's pin edge faces a logic band. The bands are 11,
+40, 13, 40 and 12 grid steps wide. The macro origins are given in the
+following table, in the slice's R0 coordinates with the link edge at x = 0.
 
 =======  ========  ===========  ====================================
 Column   x (um)    Orientation  Pin edge faces
 =======  ========  ===========  ====================================
-1        17.280    R0           link band (0 to 17.28 um)
-2        51.840    MY           centre band (85.09 to 110.59 um)
+1        19.008    R0           link band (0 to 19.01 um)
+2        53.568    MY           centre band (88.13 to 110.59 um)
 3        110.592   R0           centre band
-4        145.152   MY           crossbar band (178.40 to 203.90 um)
+4        145.152   MY           crossbar band (179.71 to 200.45 um)
 =======  ========  ===========  ====================================
 
 The second macro of each pair stands 1.31 um from the first, because 33.25 um
-is not a whole number of grid steps. The ingress, egress and link pipelines
-sit in the link and centre bands, and the crossbar ports, band and transport
+is not a whole number of grid steps. Banks 0 to 3 form the north row and
+banks 4 to 7 the south row. The ingress, egress and link pipelines sit in
+the link and centre bands, and the crossbar ports, band and transport
 registers in the crossbar band next to the spine edge. The link and crossbar
 bands each face two macro pin edges and the centre band four, each of 521
 pins over 46.8 um.
@@ -563,37 +634,46 @@ pins over 46.8 um.
 
 Slices W0 to W3 (links 0 to 3) stack down the west edge in R0, and E0 to E3
 (links 4 to 7) down the east edge in MY, so that every link edge lies on the
-die edge and every spine edge faces the centre. The top's sizes are derived
-in the following table.
+die edge and every spine edge faces the centre. The top's outline follows
+the slice's, and its sizes are derived in the following table for the trial
+slice outline.
 
 ======================================  =========================  =========
 Item                                    Derivation                 um
 ======================================  =========================  =========
-spine width                             35 grid steps              60.48
-die width                               2 x 203.904 + 60.48        468.29
+spine width                             50 grid steps              86.40
+die width                               2 x 200.448 + 86.40        487.30
 slice channels                          one grid step, at most 12  8.64
-south band                              3 grid steps               25.92
-die height                              25.92 + 4 x 103.68 + 3 x   466.56
+south band                              4 grid steps               34.56
+die height                              34.56 + 4 x 120.96 + 3 x   544.32
                                         8.64
-aspect                                  468.29 / 466.56            1.004
+aspect, width over height               487.30 / 544.32            0.895
 ======================================  =========================  =========
 
-The spine carries 1,536 vertical wires (two ports, two directions, 256 bits,
-and the 512-bit pass-through). Its vertical layers M5 and M7 give 1,260 and
-945 tracks in 60.48 um, so the wires take 70% of them and M3 is left to the
-cells. The south band's horizontal layers M4 and M6 give 945 tracks in 25.92
-um, against the 518 wires that cross it on each side of the spine when half of
-the two ports' 1,036 pins lie on each side. The slice rows start at y = 25.92,
-138.24, 250.56 and 362.88 um.
+Placed nets cross the spine's mid-height 2,200 to 3,000 times: the 1,536
+wires of the crossbar chains and the pass-through, and the slices' control,
+scan enable, resets and repeaters. The spine's vertical layers M3, M5 and M7
+give about 5,500 tracks in 86.4 um, less the straps. The south band holds
+both scale-out ports' 8-beat receive buffers and carries their buses to the
+spine, and its horizontal layers M4 and M6 give 1,260 tracks in
+34.56 um. The slice rows start at y = 34.56, 164.16, 293.76 and 423.36 um.
 
-The spine holds the crossbar chains, the scoreboard and sequencer at
-mid-height (y about 233 um), the register bus and the pass-through. The
-pass-through enters at the north edge within the spine, is registered at
-y = 311.04 and 155.52 um (two thirds and one third of the height), and
-leaves at the south edge within the spine, three clk_ft cycles edge to edge.
-Each leg is about 155 um long and has 1.0 ns less 30 ps of uncertainty and
-425 ps of outside delay for the first and last, which buffered M7 wire
-meets. The south band holds the scale-out and AHB logic and their pins.
+The crossbar's north stages sit in the channel between rows 0 and 1 (y about
+419 um), which they tap and merge. The send registers, which are the south
+stages of the send chains, sit in the south band under their port's slices
+(port 0 west, port 1 east). The receive chains' south stages take the
+receive buffer's read in the same cycle, so they sit at the middle of row 3
+(y about 95 um). The longest crossbar segment runs from a north stage to
+its port's send register, about 390 um of wire in one cycle, and the
+receive chain's middle segment is about 320 um.
+
+The scoreboard, sequencer and read scheduler sit in a band of 8 grid steps
+at mid-height (y about 272 um). The pass-through enters at the north edge
+within the spine, is registered at y = 362.88 and 181.44 um (two thirds and
+one third of the height), and leaves at the south edge within the spine,
+three clk_ft cycles edge to edge. Each leg is about 181 um long and has
+1.0 ns less 30 ps of uncertainty and 425 ps of outside delay for the first
+and last, which buffered M7 wire meets.
 
 Signals route on M1 to M6 in the slices and to M7 at the top, and the top's
 M7 signal routing stays in the spine, the channels and the south band.
@@ -625,24 +705,64 @@ output, so each cell inverts, and a chain of an odd number of cells inverts
 its pattern. Clock gates are ICG cells behind a wrapper with their test
 enable on ``scan_en``. Chains stay within one clock domain. There are 26
 chains as the interface specification, section 3.5, gives: two per slice of
-about 2,050 flops each, eight on the top's clk_link registers, one on the
+about 3,850 flops each, eight on the top's clk_link registers, one on the
 1,024 pass-through registers and one on the clk_fab registers. At 100 MHz the
-longest chain shifts in about 20.5 us. The project's own scripts flush every
+longest chain shifts in about 39 us. The project's own scripts flush every
 chain in simulation.
 
-9. Risks
-========
+9. Cases left open by the interface
+===================================
 
-The 5-cycle staging read, the 8-cycle minimum crossbar read and the 3-cycle
-pass-through cannot be pipelined away. The pass-through clock has its own
-tree across the full height of the die. Each slice has 4,168 macro signal
-pins on eight edges of 46.8 um. The send buffers add about 4,100 flops to the
-top, which its cell estimate must include.
+The interface specification leaves some cases open. The design resolves
+them as given in the following table.
 
-10. Verification
+==========================================  ==================================
+Case                                        Behaviour
+==========================================  ==================================
+write to a read-only register or field      OKAY response, no effect
+CTRL with START and ABORT both 1            START when idle, ABORT when busy
+BUSY after an abort                         stays 1 until the 4-cycle flush
+                                            ends, and START is ignored until
+                                            then
+BLOCKS = 0 or COUNT = 0                     that part of the operation is
+                                            complete at START, and with both
+                                            0 DONE follows at once
+framing error while idle                    recorded in STATUS, aborts
+                                            nothing
+framing error on a port                     the receive buffer is emptied and
+                                            beats are discarded up to and
+                                            including the next ``last``
+flush                                       all 16 phase-2 write tokens are
+                                            restored
+phase-2 writes while idle                   proceed as in an operation
+``so*_up``                                  1 whenever the link domain is out
+                                            of reset
+slice ``cfg_rx_enable`` high through reset  does not arm, a 0 and then a 1
+                                            are needed
+slice ``cfg_flush``                         does not disarm the ingress
+slice flush with a phase-2 shard held       ``xb_wr_free`` pulses for that
+                                            reserved segment
+==========================================  ==================================
+
+A link reset clears STATUS with the rest of the link domain, so an
+operation that it cuts is reported in FAB_STATUS.OP_CUT (interface
+specification, section 6).
+
+10. Risks
+=========
+
+The 5-cycle staging read, the 8-cycle crossbar read and the 3-cycle
+pass-through cannot be pipelined away. The crossbar read lies inside the
+scale-out credit loop, so the port's rate depends on the channel's round
+trip (section 2.4). A crossbar stage serves two slice rows, and the longest
+segment carries about 390 um of wire in one cycle. The pass-through clock has
+its own tree across the full height of the die. Each slice has 4,168 macro
+signal pins on eight edges of 46.8 um.
+
+11. Verification
 ================
 
-10.1 Testbench runs
+11.1 Testbench runs
 -------------------
 
 The self-checking testbench is written from this specification and the
@@ -656,7 +776,8 @@ engine would, only for space that it holds. The runs are the following.
   every skid buffer and of the segment pool.
 - Resets. Each reset alone and both together, at the minimum length, from a
   random start state, in mid-traffic, in each cycle of a register handshake,
-  and with an access in the first cycle after each reset ends.
+  and with an access in the first cycle after each reset ends. A link reset
+  during an operation must set FAB_STATUS.OP_CUT.
 - Link reset at every beat of a shard, with credits outstanding, then the
   first transfer after it. The same at the neighbouring station, where the
   receiver that stays up must report a framing error and drop the shard.
@@ -670,9 +791,9 @@ engine would, only for space that it holds. The runs are the following.
 - Scale-out. Two ports with unequal delays into one slice, ``peer_up``
   falling mid-shard with the receive buffer full, and a beat without a
   credit.
-- The models' counterexamples, each as a directed test (section 10.2).
+- The models' counterexamples, each as a directed test (section 11.2).
 
-10.2 Models
+11.2 Models
 -----------
 
 The block lifecycle is checked in two Murphi models before the scoreboard,
@@ -705,16 +826,18 @@ in two joins.
   shards into a slice before the slower port's first.
 
 The pipeline model (``scoreboard.m``) runs the scoreboard of section 1.3
-cycle by cycle, with its entry table, free vector, two report register
-stages, release arbiter, send queues, send engines and send buffers, and
-only the stall of the release arbiter and the wait for the other port. It
-holds two slices of two tags and three blocks each, so that block 2 reuses
-the tag of block 0. Block 0 of slice j is sent on port j, block 1 on the
-other port and block 2 is not sent. A slice has three phase-1 segments,
-blocks are two shards of two beats, the descriptor queue holds two entries
-and the send buffer two beats. In every cycle each slice may or may not stage
-a shard and each port may or may not receive a credit, so reports for one
-tag may arrive in consecutive cycles.
+cycle by cycle, with its entry table and free vector, the two report
+registers, the registered ready flags and the release register, the send
+queues, the two send engines with their slice claim (port 0 first) and
+credit counters, and the registered send end that frees the tag. It has only
+the stall of the release and the wait for the other port. It holds two
+slices of two tags and three blocks each, so that block 2 reuses the tag of
+block 0. Block 0 of slice j is sent on port j, block 1 on the other port and
+block 2 is not sent. A slice has three phase-1 segments, blocks are two
+shards of two beats, the descriptor queue holds two entries and each port
+two credits. In every cycle each slice may or may not stage a shard and each
+port's peer may or may not return a credit, so reports for one tag may
+arrive in consecutive cycles.
 
 The message model also computes, from the descriptors alone, which kind of
 shard each egress place must carry, and checks every forward against it.
@@ -740,8 +863,8 @@ The results are given in the following table, with two threads.
 Model                          States       Time      Result
 =============================  ===========  ========  =========
 message model, one port        4,438,912    101 s     no error
-message model, two ports       1,314,032    42 s      no error
-pipeline model                 337,506      25 s      no error
+message model, two ports       1,314,032    39 s      no error
+pipeline model                 815,008      49 s      no error
 =============================  ===========  ========  =========
 
 Every check was seen to fail on a planted fault. The faults and the shortest
@@ -805,8 +928,9 @@ pass it.
 The design as specified gave no counterexample. The pipeline model also shows
 that a slice never has two unstarted blocks queued on the two ports, because
 two sent blocks need more phase-1 segments than the slice has (16 of 14 in the
-design). Two ports therefore never start on one slice in the same cycle, and
-the wait for the other port only ever meets a block in progress.
+design). Two ports therefore never claim one slice in the same cycle, so the
+port-0-first rule is never used, and the wait for the other port only ever
+meets a block in progress.
 
 The following decisions were made in writing the models.
 
@@ -825,13 +949,17 @@ The following decisions were made in writing the models.
 - The pipeline model does not model link egress. A shard without a send is
   freed when it is staged, and a sent shard when its send reads its last
   beat.
+- In the pipeline model a send starts as soon as its queue holds a tag and
+  its slice is free, without the scheduler's claim and load cycles, which add only delay. A
+  read takes a credit in the cycle it is issued, as in the RTL, and the read
+  latency is left out.
 
 The models leave out resets, abort and ``cfg_flush``, reception enable and
 framing errors, ``peer_up``, the skid buffers and bank conflicts, the read
 latency and the crossbar chain, and the full sizes (eight slices, 32 tags,
 14 phase-1 segments, 32-beat shards). The testbench covers them.
 
-10.3 Review coverage
+11.3 Review coverage
 --------------------
 
 Every finding of the design review is covered by a run named in the design

@@ -14,7 +14,7 @@ const
   PORTS     : 2;
   DQ        : 2;
   P1SEGS    : 3;
-  SENDBUF   : 2;
+  CREDITS   : 2;
   SLICEMASK : 3;
   PORTMASK  : 3;
 
@@ -39,7 +39,7 @@ type
   Entry : record
     valid    : boolean;
     block    : Block;
-    staged   : array [Shard] of boolean;
+    count    : 0..SHARDS;
     seg      : array [Shard] of Seg;
     released : boolean;
   end;
@@ -69,14 +69,19 @@ var
   owner     : array [Slice] of array [Seg] of Owner;
   slice_rep : array [Slice] of Report;
 
-  -- scoreboard
-  row_rep   : array [Slice] of Report;
+  -- scoreboard and send path
+  sb_rep    : array [Slice] of Report;
   entry     : array [Tag] of Entry;
   tag_free  : array [Tag] of boolean;
+  ready_q   : array [Tag] of boolean;
+  rel_valid : boolean;
+  rel_tag   : Tag;
   send_q    : array [Port] of array [0..TAGS-1] of Tag;
   send_cnt  : array [Port] of TagCnt;
   sender    : array [Port] of Sender;
-  send_buf  : array [Port] of 0..SENDBUF;
+  credits   : array [Port] of 0..CREDITS;
+  sent_q    : array [Port] of boolean;
+  sent_tag  : array [Port] of Tag;
 
   -- checks
   rel_next  : array [Slice] of BlockCnt;
@@ -121,7 +126,7 @@ end;
 
 function full(t : Tag) : boolean;
 begin
-  return forall k : Shard do entry[t].staged[k] end;
+  return entry[t].count = SHARDS;
 end;
 
 function free_segment_exists(j : Slice) : boolean;
@@ -151,7 +156,7 @@ procedure clear_entry(t : Tag);
 begin
   entry[t].valid := false;
   undefine entry[t].block;
-  undefine entry[t].staged;
+  undefine entry[t].count;
   undefine entry[t].seg;
   undefine entry[t].released;
 end;
@@ -185,18 +190,23 @@ begin
       free_owner(j, s);
     end;
     clear_report(slice_rep[j]);
-    clear_report(row_rep[j]);
+    clear_report(sb_rep[j]);
     rel_next[j] := 0;
   end;
   for t : Tag do
     clear_entry(t);
     tag_free[t] := true;
+    ready_q[t] := false;
   end;
+  rel_valid := false;
+  undefine rel_tag;
   for p : Port do
     undefine send_q[p];
     send_cnt[p] := 0;
     clear_sender(p);
-    send_buf[p] := 0;
+    credits[p] := CREDITS;
+    sent_q[p] := false;
+    undefine sent_tag[p];
   end;
 end;
 
@@ -209,11 +219,15 @@ function all_done() : boolean;
 begin
   return (forall j : Slice do
             push_next[j] = BLOCKS & dq_count[j] = 0 & !ing_held[j]
-            & !slice_rep[j].valid & !row_rep[j].valid
+            & !slice_rep[j].valid & !sb_rep[j].valid
             & rel_next[j] = BLOCKS
           end)
          & (forall t : Tag do !entry[t].valid end)
-         & (forall p : Port do !sender[p].active & send_cnt[p] = 0 end);
+         & !rel_valid
+         & (forall p : Port do
+              !sender[p].active & send_cnt[p] = 0 & !sent_q[p]
+              & credits[p] = CREDITS
+            end);
 end;
 
 -- Start again once every block has left, so that a finished run is not
@@ -230,8 +244,8 @@ end;
 -- One clk_link cycle
 -- --------------------------------------------------------------------------
 
--- Bit j of stage: slice j stages a shard this cycle. Bit p of credit: port
--- p's send buffer sends a beat this cycle.
+-- Bit j of stage: slice j stages a shard this cycle. Bit p of credit: the
+-- peer of port p returns a credit this cycle.
 ruleset stage : 0..SLICEMASK; credit : 0..PORTMASK do
   rule "clock"
     !all_done()
@@ -239,10 +253,12 @@ ruleset stage : 0..SLICEMASK; credit : 0..PORTMASK do
   ==>
   var
     next_rep   : array [Slice] of Report;
-    grant      : array [Port] of TagCnt;
+    next_ready : array [Tag] of boolean;
+    pick       : TagCnt;
     start      : array [Port] of boolean;
     read       : array [Port] of boolean;
-    freed      : array [Tag] of boolean;
+    sent_now   : array [Port] of boolean;
+    port       : Port;
     b          : Block;
     k          : Shard;
     s          : Seg;
@@ -295,42 +311,29 @@ ruleset stage : 0..SLICEMASK; credit : 0..PORTMASK do
       end;
     end;
 
-    -- release: entries that were full at the start of the cycle
-    for p : Port do
-      grant[p] := TAGS;
-    end;
+    -- release: one registered ready flag a cycle, lowest tag first
+    pick := TAGS;
     for q : Tag do
-      freed[q] := false;
-    end;
-    for q : Tag do
-      if entry[q].valid & !entry[q].released & full(q) then
-        if sends(entry[q].block) then
-          if grant[port_of(slice_of(q), entry[q].block)] = TAGS then
-            grant[port_of(slice_of(q), entry[q].block)] := q;
-          end;
-        else
-          rel_next[slice_of(q)] := rel_next[slice_of(q)] + 1;
-          freed[q] := true;
-        end;
+      if pick = TAGS & ready_q[q] then
+        pick := q;
       end;
     end;
+    for q : Tag do
+      next_ready[q] := entry[q].valid & !entry[q].released & full(q) & pick != q;
+    end;
 
-    -- send: start a block, then read into the send buffer
+    -- send: claim a slice, port 0 first, then read against a credit
     for p : Port do
       start[p] := !sender[p].active & send_cnt[p] > 0
                   & !(exists o : Port do
                         o != p & sender[o].active
                         & slice_of(sender[o].tag) = slice_of(send_q[p][0])
                       end);
-      read[p] := sender[p].active & send_buf[p] < SENDBUF;
+      read[p] := sender[p].active & credits[p] > 0;
+      sent_now[p] := false;
     end;
-    for p : Port do
-      if start[p] & (exists o : Port do
-                       o != p & start[o]
-                       & slice_of(send_q[o][0]) = slice_of(send_q[p][0])
-                     end) then
-        error "both ports start reading one slice in the same cycle";
-      end;
+    if start[0] & start[1] & slice_of(send_q[0][0]) = slice_of(send_q[1][0]) then
+      start[1] := false;
     end;
     for p : Port do
       if read[p] then
@@ -350,13 +353,34 @@ ruleset stage : 0..SLICEMASK; credit : 0..PORTMASK do
             sender[p].shard := k + 1;
             sender[p].beat := 0;
           else
-            freed[t] := true;
-            clear_sender(p);
+            sent_now[p] := true;
           end;
         end;
       end;
-      send_buf[p] := send_buf[p] + (read[p] ? 1 : 0)
-                     - ((bit(credit, p) & send_buf[p] > 0) ? 1 : 0);
+      credits[p] := credits[p] - (read[p] ? 1 : 0)
+                    + ((bit(credit, p) & credits[p] < CREDITS) ? 1 : 0);
+    end;
+
+    -- tag free, a cycle after the read of the last beat
+    for p : Port do
+      if sent_q[p] then
+        clear_entry(sent_tag[p]);
+      end;
+      sent_q[p] := sent_now[p];
+      if sent_now[p] then
+        sent_tag[p] := sender[p].tag;
+        clear_sender(p);
+      else
+        undefine sent_tag[p];
+      end;
+    end;
+
+    -- send queue push from the release register
+    if rel_valid then
+      t := rel_tag;
+      port := port_of(slice_of(t), entry[t].block);
+      send_q[port][send_cnt[port]] := t;
+      send_cnt[port] := send_cnt[port] + 1;
     end;
     for p : Port do
       if start[p] then
@@ -375,33 +399,29 @@ ruleset stage : 0..SLICEMASK; credit : 0..PORTMASK do
       end;
     end;
 
-    -- release arbiter pushes one tag a port, lowest tag first
-    for p : Port do
-      if grant[p] != TAGS then
-        t := grant[p];
-        send_q[p][send_cnt[p]] := t;
-        send_cnt[p] := send_cnt[p] + 1;
-        entry[t].released := true;
-        rel_next[slice_of(t)] := rel_next[slice_of(t)] + 1;
+    -- release register, and a block without a send frees its tag at once
+    rel_valid := false;
+    undefine rel_tag;
+    if pick != TAGS then
+      rel_next[slice_of(pick)] := rel_next[slice_of(pick)] + 1;
+      entry[pick].released := true;
+      if sends(entry[pick].block) then
+        rel_valid := true;
+        rel_tag := pick;
+      else
+        clear_entry(pick);
       end;
     end;
 
-    -- update: stage reports from the spine row registers
+    -- update: segment numbers shift in by staging order
     for j : Slice do
-      if row_rep[j].valid then
-        t := row_rep[j].tag;
-        if !entry[t].valid | entry[t].staged[row_rep[j].shard] then
+      if sb_rep[j].valid then
+        t := sb_rep[j].tag;
+        if !entry[t].valid | entry[t].count != sb_rep[j].shard then
           error "stage report for a tag or shard not expected";
         end;
-        entry[t].staged[row_rep[j].shard] := true;
-        entry[t].seg[row_rep[j].shard] := row_rep[j].seg;
-      end;
-    end;
-
-    -- tag free, after release and send
-    for q : Tag do
-      if freed[q] then
-        clear_entry(q);
+        entry[t].seg[entry[t].count] := sb_rep[j].seg;
+        entry[t].count := entry[t].count + 1;
       end;
     end;
 
@@ -416,9 +436,7 @@ ruleset stage : 0..SLICEMASK; credit : 0..PORTMASK do
         entry[t].valid := true;
         entry[t].block := push_next[j];
         entry[t].released := false;
-        for q : Shard do
-          entry[t].staged[q] := false;
-        end;
+        entry[t].count := 0;
         dq[j][dq_count[j]] := push_next[j];
         dq_count[j] := dq_count[j] + 1;
         push_next[j] := push_next[j] + 1;
@@ -428,9 +446,10 @@ ruleset stage : 0..SLICEMASK; credit : 0..PORTMASK do
     -- pipeline registers
     for q : Tag do
       tag_free[q] := !entry[q].valid;
+      ready_q[q] := next_ready[q];
     end;
     for j : Slice do
-      row_rep[j] := slice_rep[j];
+      sb_rep[j] := slice_rep[j];
       slice_rep[j] := next_rep[j];
     end;
   end;
@@ -448,10 +467,12 @@ invariant "a segment awaiting its send is listed by its block's entry"
         & entry[tag_of(j, owner[j][s].block)].block = owner[j][s].block)
   end end;
 
-invariant "a released block is queued or being sent once"
+invariant "a released block is queued, being sent or just sent"
   forall t : Tag do
     (entry[t].valid & entry[t].released)
-    -> ((exists p : Port do sender[p].active & sender[p].tag = t end)
+    -> ((rel_valid & rel_tag = t)
+        | (exists p : Port do sender[p].active & sender[p].tag = t end)
+        | (exists p : Port do sent_q[p] & sent_tag[p] = t end)
         | (exists p : Port do exists i : 0..TAGS-1 do
              i < send_cnt[p] & send_q[p][i] = t end end))
   end;

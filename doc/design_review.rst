@@ -228,3 +228,13 @@ that it can cause. The findings are given in the following table.
        slice is held to about 540 ps less the gate's setup (design
        specification, section 5.2).
      - Slice timing at SS with the link budget, and the flat timing.
+   * - 20
+     - The send credit count was cleared while the registered ``alive``
+       flag was low, which lasts two cycles after ``peer_up`` rises at the
+       pin. A peer that grants in those cycles, as the interface allows,
+       lost the credit for good and the port ran on 7 credits.
+     - medium
+     - The clear now follows ``up`` and the ``peer_up`` pin in the same
+       cycle as the credit pin that it counts.
+     - Bench peer that grants its first credit in the cycle that both ends
+       are up.

@@ -57,8 +57,13 @@ module age_so_port (
     assign send_enable = alive;
 
     // Send credits, cleared while either end is down. The credit pin is
-    // counted at its first edge to keep the credit loop short.
+    // counted at its first edge to keep the credit loop short, so the clear
+    // follows the peer_up pin in the same cycle. A clear from the registered
+    // alive flag would drop credits that the peer grants in the two cycles
+    // after its up rises.
     reg  [7:0] credit_count;
+
+    wire ends_up = so_up & so_peer_up;
 
     wire [7:0] credit_up   = credit_count + 8'd1;
     wire [7:0] credit_down = credit_count - 8'd1;
@@ -66,7 +71,7 @@ module age_so_port (
     always @(posedge clk_link) begin
         if (!rst_n) begin
             credit_count <= 8'd0;
-        end else if (!alive) begin
+        end else if (!ends_up) begin
             credit_count <= 8'd0;
         end else if (so_tx_credit && !credit_take) begin
             credit_count <= credit_up;

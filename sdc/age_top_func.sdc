@@ -1,0 +1,153 @@
+# ============================================================================
+# age_top_func.sdc : top level, functional mode
+# ============================================================================
+# Times in ps, capacitance in fF.
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# Link clock, 1.0625 GHz
+create_clock -name clk_link -period 941.2  [get_ports clk_link]
+set_clock_uncertainty -setup 28.3 [get_clocks clk_link]
+
+# Pass-through clock, 1.0 GHz
+create_clock -name clk_ft   -period 1000.0 [get_ports clk_ft]
+set_clock_uncertainty -setup 30.0 [get_clocks clk_ft]
+
+# Fabric clock, 500 MHz
+create_clock -name clk_fab  -period 2000.0 [get_ports clk_fab]
+set_clock_uncertainty -setup 60.0 [get_clocks clk_fab]
+
+set_clock_uncertainty -hold 8.0 [all_clocks]
+
+# OCV on every cell and net
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The staging SRAMs lie inside the slices and appear only when the slices'
+# netlists are linked for flat timing. Their view is typical only, so they
+# carry 10% each way.
+if {[llength [get_lib_cells -quiet */fakeram7_64x256]]} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+    set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+}
+
+# ----------------------------------------------------------------------------
+# Test
+# ----------------------------------------------------------------------------
+
+# Functional mode holds the scan enable low, so shift paths are timed only in
+# the shift mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+if {![info exists ::sdc_without_drivers] || !$::sdc_without_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set link_outside [at_mean_arrival clk_link]
+set ft_outside   [at_mean_arrival clk_ft]
+set fab_outside  [at_mean_arrival clk_fab]
+
+# ----------------------------------------------------------------------------
+# clk_link: scale-up links 0 to 7
+# ----------------------------------------------------------------------------
+
+# Links 0 to 3 end at the west edge and 4 to 7 at the east edge, straight on
+# the slices' registered link pins.
+set link_in  [get_ports {link?_rx_valid link?_rx_last link?_rx_data[*] link?_tx_ready}]
+set link_out [get_ports {link?_rx_ready link?_tx_valid link?_tx_last link?_tx_data[*]}]
+set_input_delay  {*}$link_outside -max 330.0 $link_in
+set_input_delay  {*}$link_outside -min   0.0 $link_in
+set_output_delay {*}$link_outside -max 330.0 $link_out
+set_output_delay {*}$link_outside -min   0.0 $link_out
+
+# ----------------------------------------------------------------------------
+# clk_link: scale-out ports 0 and 1
+# ----------------------------------------------------------------------------
+
+set scale_out_in  [get_ports {so?_tx_credit so?_rx_valid so?_rx_last so?_rx_data[*] so?_peer_up}]
+set scale_out_out [get_ports {so?_tx_valid so?_tx_last so?_tx_data[*] so?_rx_credit so?_up}]
+set_input_delay  {*}$link_outside -max 470.0 $scale_out_in
+set_input_delay  {*}$link_outside -min   0.0 $scale_out_in
+set_output_delay {*}$link_outside -max 470.0 $scale_out_out
+set_output_delay {*}$link_outside -min   0.0 $scale_out_out
+
+# ----------------------------------------------------------------------------
+# clk_link: scan ports
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 23 shift on clk_link, 24 on clk_ft and 25 on clk_fab. The
+# tester leaves them still in this mode, so they get the link budget.
+set scan_link_in  {}
+set scan_link_out {}
+for {set chain 0} {$chain < 24} {incr chain} {
+    lappend scan_link_in  [get_ports "scan_in\[$chain\]"]
+    lappend scan_link_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay  {*}$link_outside -max 330.0 $scan_link_in
+set_input_delay  {*}$link_outside -min   0.0 $scan_link_in
+set_output_delay {*}$link_outside -max 330.0 $scan_link_out
+set_output_delay {*}$link_outside -min   0.0 $scan_link_out
+
+# ----------------------------------------------------------------------------
+# clk_ft: pass-through
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$ft_outside -max 425.0 [get_ports {ft_in[*]}]
+set_input_delay  {*}$ft_outside -min   0.0 [get_ports {ft_in[*]}]
+set_output_delay {*}$ft_outside -max 425.0 [get_ports {ft_out[*]}]
+set_output_delay {*}$ft_outside -min   0.0 [get_ports {ft_out[*]}]
+
+set_input_delay  {*}$ft_outside -max 425.0 [get_ports {scan_in[24]}]
+set_input_delay  {*}$ft_outside -min   0.0 [get_ports {scan_in[24]}]
+set_output_delay {*}$ft_outside -max 425.0 [get_ports {scan_out[24]}]
+set_output_delay {*}$ft_outside -min   0.0 [get_ports {scan_out[24]}]
+
+# ----------------------------------------------------------------------------
+# clk_fab: AHB-Lite register port
+# ----------------------------------------------------------------------------
+
+# ahb_hresetn is released on a clk_fab edge, so it is timed as a bus input.
+set ahb_in  [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite
+                        ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_out [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay  {*}$fab_outside -max 1000.0 $ahb_in
+set_input_delay  {*}$fab_outside -min    0.0 $ahb_in
+set_output_delay {*}$fab_outside -max 1000.0 $ahb_out
+set_output_delay {*}$fab_outside -min    0.0 $ahb_out
+
+set_input_delay  {*}$fab_outside -max 1000.0 [get_ports {scan_in[25]}]
+set_input_delay  {*}$fab_outside -min    0.0 [get_ports {scan_in[25]}]
+set_output_delay {*}$fab_outside -max 1000.0 [get_ports {scan_out[25]}]
+set_output_delay {*}$fab_outside -min    0.0 [get_ports {scan_out[25]}]
+
+# ----------------------------------------------------------------------------
+# Asynchronous input and crossings
+# ----------------------------------------------------------------------------
+
+# rst_link_n, the specification's asynchronous link reset, is sampled only by
+# the reset synchronizers in clk_link and clk_fab. Its wire is bounded to one
+# link period so that both synchronizers see an edge within the same link
+# cycle, and it has no hold check because it belongs to no clock.
+set_max_delay -ignore_clock_latency 941.2 -from [get_ports rst_link_n]
+set_false_path -hold -from [get_ports rst_link_n]
+
+# The register handshake between clk_fab and clk_link moves a toggle through a
+# two-stage synchronizer while its address and data are held still. Every
+# crossing, toggle or held data, is bounded to one link period, well inside
+# the two synchronizer cycles before the data is read, and has no hold check.
+set_max_delay -ignore_clock_latency 941.2 -from [get_clocks clk_fab]  -to [get_clocks clk_link]
+set_max_delay -ignore_clock_latency 941.2 -from [get_clocks clk_link] -to [get_clocks clk_fab]
+set_false_path -hold -from [get_clocks clk_fab]  -to [get_clocks clk_link]
+set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_fab]
+
+# ahb_hresetn is also synchronized into clk_link. Its 1.0 ns outside the
+# port adds to the one-period bound inside.
+set_max_delay -ignore_clock_latency 1941.2 -from [get_ports ahb_hresetn] -to [get_clocks clk_link]

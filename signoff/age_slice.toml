@@ -15,6 +15,21 @@ gds   = "build/age_slice/final.gds"
 name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.v"]
 
+# port budgets, derived from the top (design specification, section 5.2)
+[[timing.port]]
+name      = "link_*"
+input_ns  = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+input_ns  = [-0.010, 0.130]
+output_ns = [-0.040, 0.130]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
 # modes
 [[mode]]
 name = "func"

@@ -22,6 +22,66 @@ lef  = "build/age_slice/views/age_slice.lef"
 gds  = "build/age_slice/final.gds"
 lib  = { slow = "build/age_slice/views/age_slice_slow.lib", fast = "build/age_slice/views/age_slice_fast.lib", typical = "build/age_slice/views/age_slice_typical.lib" }
 
+# scan ports, functional mode: the tester holds them still, on the link budget
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.33]
+output_ns = [0.0, 0.33]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# scan shift: 2 ns of the 10 ns cycle outside
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# clocks and the asynchronous link reset: driver only
+[[timing.port]]
+name   = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_link_n"
+driver = "BUFx4_ASAP7_75t_R"
+
+# functional ports keep their budgets in the shift mode
+[[timing.port]]
+name      = "link*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "so*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "ft_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
 # modes
 [[mode]]
 name = "func"

@@ -208,21 +208,43 @@ module age_tb;
     end
   endfunction
 
+  // Each function ends in one return of a local result. Verilator 5.046
+  // returned 0 from these functions when they were called in a loop and
+  // returned early or returned an expression of the inout state, which
+  // left every random choice of the two-state runs at its first value.
+  function automatic bit [63:0] random_step(bit [63:0] state);
+    bit [63:0] next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 7);
+    next = next ^ (next << 17);
+    return next;
+  endfunction
+
   function automatic int unsigned random_next(inout bit [63:0] state);
-    state = state ^ (state << 13);
-    state = state ^ (state >> 7);
-    state = state ^ (state << 17);
-    return state[31:0] ^ state[63:32];
+    int unsigned value;
+    state = random_step(state);
+    value = state[31:0] ^ state[63:32];
+    return value;
   endfunction
 
   function automatic bit random_percent(inout bit [63:0] state, input int percent);
-    if (percent >= 100) return 1'b1;
-    if (percent <= 0) return 1'b0;
-    return (random_next(state) % 100) < percent;
+    bit          chosen;
+    int unsigned value;
+    state  = random_step(state);
+    value  = state[31:0] ^ state[63:32];
+    chosen = (value % 100) < percent;
+    if (percent >= 100) chosen = 1'b1;
+    if (percent <= 0) chosen = 1'b0;
+    return chosen;
   endfunction
 
   function automatic int random_range(inout bit [63:0] state, input int low, input int high);
-    return low + int'(random_next(state) % (high - low + 1));
+    int          chosen;
+    int unsigned value;
+    state  = random_step(state);
+    value  = state[31:0] ^ state[63:32];
+    chosen = low + int'(value % (high - low + 1));
+    return chosen;
   endfunction
 
   task automatic finish_bench();
@@ -428,6 +450,7 @@ module age_tb;
   // A phase-1 shard holds a segment from its first ingress beat until its
   // forward has left and its send has passed beat 31, whichever is needed.
   int          pool_need [RINGS][int];
+  longint      ingress_shard_end [RINGS][int];
   int          pool_used [RINGS];
   int          pool_used_max = 0;
 
@@ -457,6 +480,7 @@ module age_tb;
     end
     if (index % SHARD_BEATS == SHARD_BEATS - 1) begin
       pool_release(ring, shard_number);
+      ingress_shard_end[ring][shard_number] = link_cycle;
     end
   endfunction
 
@@ -474,6 +498,14 @@ module age_tb;
   logic [256:0] egress_stalled_beat [RINGS];
   bit [63:0]    egress_random       [RINGS];
   int           egress_ready_percent = 100;
+  bit           egress_started      [RINGS];
+  bit           egress_valid_before [RINGS];
+
+  // A link whose egress has run dry starts a staged phase-1 shard after a
+  // fixed settling delay. The first shard of an operation always finds the
+  // egress dry, and bank conflicts can only lengthen the delay, so it is
+  // checked as a lower bound from the shard's last ingress beat.
+  localparam int EGRESS_START_CYCLES = 18;
 
   initial begin
     for (int j = 0; j < RINGS; j++) begin
@@ -486,6 +518,8 @@ module age_tb;
       egress_hold_until[j]   = 0;
       egress_stalled[j]      = 1'b0;
       egress_stalled_beat[j] = '0;
+      egress_started[j]      = 1'b0;
+      egress_valid_before[j] = 1'b0;
       egress_random[j]       = 64'hD1B5_4A32_D192_ED03 ^ (64'(j + 1) << 40);
     end
   end
@@ -536,8 +570,32 @@ module age_tb;
     end
   endfunction
 
+  function automatic void egress_check_start(int ring);
+    shard_id_t id;
+    int        shard_number;
+    longint    delay;
+    egress_started[ring] = 1'b1;
+    if ((egress_shard[ring] == 0) && (egress_beat[ring] == 0) && (model.egress[ring].size() > 0)) begin
+      id           = model.egress[ring][0];
+      shard_number = int'(id.block) * BLOCK_SHARDS + int'(id.shard);
+      if (!id.remote && ingress_shard_end[ring].exists(shard_number)) begin
+        delay = link_cycle - ingress_shard_end[ring][shard_number];
+        $display("[%0t] link %0d first egress %0d cycles after its last ingress beat", $time, ring, delay);
+        if (delay < EGRESS_START_CYCLES) begin
+          fail($sformatf("link %0d started its first shard %0d cycles after its last ingress beat, expected %0d or more",
+                         ring, delay, EGRESS_START_CYCLES));
+        end
+      end
+    end
+  endfunction
+
   always @(posedge clk_link) begin
     for (int j = 0; j < RINGS; j++) begin
+      if (checks_on && egress_active && !egress_started[j] && (link_tx_valid[j] === 1'b1)
+          && !egress_valid_before[j]) begin
+        egress_check_start(j);
+      end
+      egress_valid_before[j] = (link_tx_valid[j] === 1'b1);
       if (checks_on && hold_check_on && egress_stalled[j] && (rst_link_n === 1'b1)) begin
         if ((link_tx_valid[j] !== 1'b1) || ({link_tx_last[j], link_tx_data[j]} !== egress_stalled_beat[j])) begin
           fail($sformatf("link %0d egress changed while tx_ready was 0", j));
@@ -808,23 +866,44 @@ module age_tb;
   // ==========================================================================
   logic [511:0] ft_history [3];
   int           ft_filled = 0;
-  bit [63:0]    ft_random = 64'h2545_F491_4F6C_DD1D;
+  bit [63:0]    ft_random;
   int           ft_checked = 0;
+  int           ft_words = 0;
+  logic [511:0] ft_seen_one = '0;
+  logic [511:0] ft_seen_zero = '0;
 
-  initial ft_in = '0;
+  initial begin
+    ft_in     = '0;
+    ft_random = 64'h2545_F491_4F6C_DD1D;
+  end
 
+  // Walking one, walking zero, then random words
   always @(posedge clk_ft) begin
     logic [511:0] next;
     if (checks_on && (ft_filled >= 3)) begin
       if (ft_out !== ft_history[1]) begin
-        fail($sformatf("ft_out %h differs from ft_in two edges earlier %h", ft_out[63:0], ft_history[1][63:0]));
+        fail($sformatf("ft_out differs from ft_in two edges earlier in bits %h", ft_out ^ ft_history[1]));
       end
+      ft_seen_one  = ft_seen_one | ft_history[1];
+      ft_seen_zero = ft_seen_zero | ~ft_history[1];
       ft_checked++;
     end
     ft_history[1] = ft_history[0];
     ft_history[0] = ft_in;
     if (ft_filled < 3) ft_filled++;
-    for (int w = 0; w < 16; w++) next[w*32 +: 32] = random_next(ft_random);
+    if (!checks_on) begin
+      next = '0;
+    end else if (ft_words < 512) begin
+      next = 512'(1) << ft_words;
+    end else if (ft_words < 1024) begin
+      next = ~(512'(1) << (ft_words - 512));
+    end else begin
+      for (int w = 0; w < 16; w++) begin
+        ft_random         = random_step(ft_random);
+        next[w*32 +: 32] = ft_random[31:0] ^ ft_random[63:32];
+      end
+    end
+    if (checks_on) ft_words++;
     ft_in <= next;
   end
 
@@ -1192,6 +1271,8 @@ module age_tb;
       egress_block_time[j].delete();
       pool_need[j].delete();
       pool_used[j] = 0;
+      ingress_shard_end[j].delete();
+      egress_started[j] = 1'b0;
     end
     for (int p = 0; p < PORTS; p++) begin
       peer_rx_beat[p]         = 0;
@@ -1595,6 +1676,9 @@ module age_tb;
     endcase
     $display("pass-through words checked: %0d", ft_checked);
     if (ft_checked == 0) fail("pass-through never checked");
+    if (~(ft_seen_one & ft_seen_zero) != '0) begin
+      fail($sformatf("pass-through bits never driven both ways: %h", ~(ft_seen_one & ft_seen_zero)));
+    end
     finish_bench();
   end
 

@@ -84,6 +84,7 @@
     age_config   second;
     age_config   third;
     age_config   fourth;
+    age_config   fifth;
 
     read_write      = '{REG_CTRL, REG_BLOCKS, REG_FWD_MASK, REG_SEND, REG_REMOTE};
     read_only       = '{REG_ID, REG_STATUS, REG_RELEASED, REG_SENT};
@@ -244,6 +245,21 @@
     fourth = small_config(2, 2, 3);
     begin_operation(fourth);
     expect_status(STATUS_BUSY, 32'h0003_FF07, "ABORTED clears at START");
+    finish_operation();
+
+    // One block, no send and no remote block: the only descriptors are
+    // pushed in the first cycles, while the scoreboard still reads empty,
+    // and DONE must wait for the blocks to arrive.
+    fifth = small_config(1, 0, 0);
+    fifth.send_enable = 1'b0;
+    begin_operation(fifth, 1'b1, 1'b0);
+    wait_link(300);
+    expect_status(STATUS_BUSY, 32'h0003_FF07, "before any block has arrived");
+    sync_link();
+    for (int j = 0; j < RINGS; j++) begin
+      ingress_limit[j] = model.ingress_total();
+      ingress_mode[j]  = MODE_OPERATION;
+    end
     finish_operation();
   endtask
 
@@ -533,6 +549,14 @@
     age_config c;
     int        exhausted [PORTS];
 
+    // The peers drop and raise their ups while the engine holds their first
+    // credits, which it must clear, and the stalls below use up the rest.
+    sync_link();
+    for (int p = 0; p < PORTS; p++) so_peer_up[p] = 1'b0;
+    wait_link(32);
+    for (int p = 0; p < PORTS; p++) so_peer_up[p] = 1'b1;
+    wait_link(64);
+
     c = small_config(6, 6, 5);
     c.fwd_mask  = 8'hBF;
     c.port_map  = 8'h3C;
@@ -620,6 +644,33 @@
     ingress_fault_kind[6]  = FAULT_MISSING;
     expect_abort(32'h1 << (8 + 6), 1'b1, "missing last on link 6");
     quiesce_after_abort();
+    begin_operation(plain);
+    finish_operation();
+
+    // The other links in turn. Errors in the first beats of shard 1 reach
+    // the flush while the egress still waits to start shard 0.
+    for (int n = 0; n < 6; n++) begin
+      int    link;
+      int    kind;
+      string what;
+      link = (n < 3) ? n : n + 1;
+      if (link == 6) link = 7;
+      kind = (n % 2 == 0) ? FAULT_EARLY : FAULT_MISSING;
+      c = small_config(1, 0, 0);
+      begin_operation(c);
+      if (kind == FAULT_EARLY) begin
+        ingress_fault_index[link] = SHARD_BEATS + n / 2;
+        what = $sformatf("early last at beat %0d of shard 1 on link %0d", n / 2, link);
+      end else begin
+        ingress_fault_index[link] = (2 + n) * SHARD_BEATS + 31;
+        what = $sformatf("missing last of shard %0d on link %0d", 2 + n, link);
+      end
+      ingress_fault_kind[link] = kind;
+      expect_abort(32'h1 << (8 + link), 1'b1, what);
+      for (int i = 0; i < 40 && (ingress_mode[link] != MODE_QUIET); i++) wait_link(10);
+      if (ingress_mode[link] != MODE_QUIET) fail($sformatf("link %0d did not take the beats after its framing error", link));
+      quiesce_after_abort();
+    end
     begin_operation(plain);
     finish_operation();
 

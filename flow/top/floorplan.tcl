@@ -30,7 +30,7 @@ if {![on_grid $slice_width $grid_x] || ![on_grid $slice_height $grid_y]} {
 
 # Width: west slices, the spine and east slices. The spine is 50 steps
 # (86.4 um), wider than the planned 60 um: placed nets cross it 2,200 to
-# 2,700 times at most heights and 3,800 times beside the scoreboard, against
+# 2,700 times at most heights and up to 3,800 beside the scoreboard, against
 # some 5,500 vertical tracks on M3, M5 and M7. At 35 steps the global route
 # overflowed at the scoreboard and the clk_link paths missed by 120 ps.
 # With the 200.448 um slice the die is 487.30 um wide.
@@ -193,11 +193,11 @@ foreach {name centre half prefixes} [list \
 
 # Scale-out port 0 with its send register under the west slices, port 1
 # under the east slices, and the writer that joins them and the register
-# port under the spine. Each port keeps within 100 um of the spine, about a
-# third full, because its one-hot read pointer fans out to all 260 bits of
+# port under the spine. Each port keeps within 80 um of the spine, about two
+# fifths full, because its one-hot read pointer fans out to all 260 bits of
 # the buffer and the buffer's head reaches the crossbar in the same cycle.
 set band_top   [expr {$south_band - $halo_y}]
-set port_width 100.0
+set port_width 80.0
 guide south_west [list [list [expr {$spine_west - $port_width}] 0 $spine_west $band_top]] \
     {u_port0. u_egress0.send_ u_egress0.out_}
 guide south_east [list [list $spine_east 0 [expr {$spine_east + $port_width}] $band_top]] \

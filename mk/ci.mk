@@ -21,7 +21,7 @@ ci-slice-flow:
 	$(MAKE) --no-print-directory LEVEL=age_slice check-withdrawn place equiv check-floorplan
 
 ci-top-synth:
-	$(MAKE) --no-print-directory LEVEL=age_top synth
+	$(TOP_MAKE) synth
 
 # constraints and taps of both levels before routing
 ci-early:

@@ -11,9 +11,9 @@ ci:
 	$(MAKE) --no-print-directory ci-early
 	@echo "CI PASS"
 
-# testbench, lock and design on both levels, mutants on the whole RTL
+# testbench, lock and design on both levels, coverage and mutants on the whole RTL
 ci-bench:
-	signoff run signoff/age_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/age_top
+	signoff run signoff/age_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/age_top
 	signoff run signoff/age_slice.toml --only lock,design,bench --out $(CI_OUT)/age_slice
 
 # the slice through global placement, its equivalence and floorplan targets

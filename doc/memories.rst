@@ -65,8 +65,14 @@ fails the bench. The measured latency is given in the following table.
 Measurement                   Limit       Result
 ============================  ==========  ========================
 RTL simulation                5 cycles    5 cycles
-routed slice netlist          5 cycles    not yet measured
+routed slice netlist          5 cycles    5 cycles, run 007
 ============================  ==========  ========================
+
+The routed figure comes from ``make read-latency``, which stages a shard
+through the link ingress of the routed slice's netlist (run 007, with the
+SRAM model) and reads all 32 beats back through the crossbar port. The
+simulation has no delays, so it counts clock edges, and the timing of each
+edge is judged by the slice's sign-off at SS and FF.
 
 The macro has one typical Liberty view. Its access time of 218 ps is used
 with a 10% derate at every corner, and every SRAM timing and power figure,

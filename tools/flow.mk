@@ -29,6 +29,16 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 # Layout stages
 # ----------------------------------------------------------------------------
 
+# The tree builder spends skew on data paths unless -max_skew bounds it.
+CTS_TOOL_ARGS := -max_skew 25
+
+# A detailed route that does not close is stopped after 40 minutes.
+ROUTE_TOOL_ARGS := -droute_time_limit 2400
+
+# Extraction refuses a layout with router faults; views and reports of a
+# layout that is not yet clean are written with the faults listed.
+EXTRACT_TOOL_ARGS := -allow_connection_faults
+
 # A constraint that matches nothing is only a warning to the timer, so the
 # stage fails on it here.
 unmatched_constraints = if grep -E '\[WARNING STA-[0-9]+\] .* not found' $(1); then \

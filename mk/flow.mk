@@ -8,7 +8,7 @@ FLOW_LEVEL   ?= flow/$(patsubst age_%,%,$(LEVEL))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: synth floorplan place report views early-inputs equiv check-floorplan picture \
-        check-withdrawn cell-counts FORCE
+        check-withdrawn cell-counts stitch cts route final gds pictures FORCE
 FORCE:
 
 # ----------------------------------------------------------------------------
@@ -36,7 +36,13 @@ SDC_SHIFT    ?= sdc/$(LEVEL)_shift.sdc
 VT_FLAVOURS  ?= LVT RVT
 BLOCK_VIEWS  := $(foreach block,$(HARD_BLOCKS),$(wildcard $(BUILD)/$(block)/views/$(block)*))
 
-export LEVEL THREADS RTL_FILES INCLUDE_DIRS BLACKBOXES SYNTH_PARAMS SDC_FILE \
+# Options of the layout tool's own for the tree builder, the router and
+# extraction
+CTS_TOOL_ARGS     ?=
+ROUTE_TOOL_ARGS   ?=
+EXTRACT_TOOL_ARGS ?=
+
+export CTS_TOOL_ARGS ROUTE_TOOL_ARGS EXTRACT_TOOL_ARGS LEVEL THREADS RTL_FILES INCLUDE_DIRS BLACKBOXES SYNTH_PARAMS SDC_FILE \
        SDC_SHIFT VT_FLAVOURS FLOW_LEVEL HARD_BLOCKS BUILD
 
 # ----------------------------------------------------------------------------
@@ -101,14 +107,20 @@ synth: $(OUT)/synth.v
 # ----------------------------------------------------------------------------
 
 # Each stage reads the one before it. Report and view stages write no database.
-LAYOUT_STAGES ?= floorplan pins grid scan placed
+LAYOUT_STAGES ?= floorplan pins grid scan placed stitch cts route final
 STAGE_INPUT_floorplan := $(OUT)/synth.v
 stage_count := $(words $(LAYOUT_STAGES))
 $(foreach n,$(shell seq 2 $(stage_count)),$(eval \
   STAGE_INPUT_$(word $(n),$(LAYOUT_STAGES)) := $(OUT)/$(word $(shell expr $(n) - 1),$(LAYOUT_STAGES)).odb))
 VIEW_CORNERS   ?= slow fast typical
 REPORT_STAGES  := report $(addprefix views-,$(VIEW_CORNERS))
-$(foreach stage,$(REPORT_STAGES),$(eval STAGE_INPUT_$(stage) := $(OUT)/placed.odb))
+LAST_STAGE     := $(lastword $(LAYOUT_STAGES))
+$(foreach stage,$(REPORT_STAGES),$(eval STAGE_INPUT_$(stage) := $(OUT)/$(LAST_STAGE).odb))
+
+# Stages that repair timing see the slow and fast corners at once.
+REPAIR_CORNERS := slow fast
+$(foreach stage,cts route final report,$(eval $(OUT)/$(stage).odb $(OUT)/$(stage).done: \
+  private export CORNERS := $(REPAIR_CORNERS)))
 
 stage_files = $(STAGE_INPUT_$(1)) $(FLOW_LEVEL)/$(firstword $(subst -, ,$(1))).tcl $(COMMON_TCL) \
   $(SDC_FILE) $(wildcard $(SDC_SHIFT)) $(wildcard $(FLOW_LEVEL)/*.json) $(MACRO_LEF_LIST) $(MACRO_LIB_LIST) \
@@ -119,6 +131,10 @@ $(OUT)/$(stage).sum: $$(call stage_files,$(stage)) FORCE ; \
   $$(call stamp,$$(call stage_files,$(stage)),$(stage) $(VT_FLAVOURS) $(LAYOUT_STAGES))))
 
 floorplan: $(OUT)/floorplan.odb
+stitch:    $(OUT)/stitch.odb
+cts:       $(OUT)/cts.odb
+route:     $(OUT)/route.odb
+final:     $(OUT)/final.odb
 report:    $(OUT)/report.done
 views:     $(foreach corner,$(VIEW_CORNERS),$(OUT)/views-$(corner).done)
 
@@ -136,6 +152,37 @@ picture: $(OUT)/placed.png
 $(OUT)/placed.png: $(OUT)/placed.odb flow/common/picture.tcl
 	PICTURE_DEF=$(OUT)/placed.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/common/picture.tcl > $(OUT)/picture.log 2>&1
+	@test -s $@
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout streams the final DEF with the platform's layer map and puts the
+# cells' own layout in. The staging SRAM has no layout in the kit, so its
+# cell stays empty and is judged from its LEF.
+GDS_LAYER_FILE := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_CELL_FILES  = $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*.gds))
+GDS_RUN_DIR    := $(OUT)/gds
+
+$(OUT)/final.gds: $(OUT)/final.odb flow/common/merge_gds.py
+	@mkdir -p $(GDS_RUN_DIR)
+	cp -f $(GDS_LAYER_FILE) $(GDS_RUN_DIR)/layers.lyt
+	klayout -zz -r flow/common/merge_gds.py \
+	  -rd def_path=$(OUT)/final.def -rd out=$@.new -rd layers=$(GDS_RUN_DIR)/layers.lyt \
+	  -rd platform=$(PLATFORM_DIR) -rd macro_lefs=$(MACRO_LEF_LIST) \
+	  -rd cells="$(GDS_CELL_FILES)" > $(GDS_RUN_DIR)/merge.log 2>&1 \
+	  || { tail -n 20 $(GDS_RUN_DIR)/merge.log; exit 1; }
+	mv -f $@.new $@
+
+gds: $(OUT)/final.gds
+
+# One picture a layout stage, from its DEF.
+pictures: $(foreach stage,stitch cts route final,$(OUT)/$(stage).png)
+
+$(OUT)/%.png: $(OUT)/%.odb flow/common/picture.tcl
+	PICTURE_DEF=$(OUT)/$*.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/common/picture.tcl > $(OUT)/$*.picture.log 2>&1
 	@test -s $@
 
 # ----------------------------------------------------------------------------

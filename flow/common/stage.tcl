@@ -23,9 +23,20 @@ if {[file extension $input] eq ".v"} {
     read_db $input
 }
 
-foreach library [concat [corner_liberty $corner] $macro_libs] { read_liberty $library }
-# Hardened blocks are timed by their own view of this corner.
-foreach block $::env(HARD_BLOCKS) { read_liberty $::env(BUILD)/$block/views/${block}_$corner.lib }
+# Repair stages time the slow and fast corners together.
+set corners $corner
+if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    set corners $::env(CORNERS)
+    define_corners {*}$corners
+}
+foreach view_corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+    foreach library [concat [corner_liberty $view_corner] $macro_libs] { read_liberty {*}$corner_option $library }
+    # Hardened blocks are timed by their own view of this corner.
+    foreach block $::env(HARD_BLOCKS) {
+        read_liberty {*}$corner_option $::env(BUILD)/$block/views/${block}_$view_corner.lib
+    }
+}
 
 if {[file extension $input] eq ".v"} {
     read_verilog $input

@@ -19,8 +19,10 @@ if {[catch {package require json}]} {
 # 116 steps and raised to 14 (200.45 x 120.96 um), which places at 44% and
 # leaves the tree, hold and timing repair room to land near 52%. The extra
 # height opens a 22 um channel between the SRAM rows for horizontal buses.
+# The centre band faces the pin edges of four SRAMs, and at 13 steps its
+# global route overflowed beside them, so it was widened to 19 steps.
 #                   link  pair  centre  pair  crossbar
-set band_steps  [list 11    40    13      40    12]
+set band_steps  [list 11    40    19      40    12]
 set height_steps 14
 
 set core_width  [expr {[tcl::mathop::+ {*}$band_steps] * $grid_x}]

@@ -328,6 +328,8 @@ module age_tb;
   longint      ingress_block_end   [RINGS][$];
   bit [63:0]   ingress_random      [RINGS];
   int          ingress_valid_percent = 100;
+  bit          ingress_stall_watch   = 1'b0;
+  int          ingress_stalls        [RINGS];
 
   function automatic logic [255:0] junk_beat(int ring, int index);
     beat_tag_t tag;
@@ -361,6 +363,13 @@ module age_tb;
       bit           offer;
       logic [255:0] data;
       bit           last;
+
+      // stalls inside a block while the watch is on
+      if (ingress_stall_watch && (ingress_mode[j] == MODE_OPERATION) && link_rx_valid[j]
+          && (link_rx_ready[j] !== 1'b1) && (ingress_index[j] % BLOCK_BEATS >= SHARD_BEATS)
+          && (ingress_index[j] % BLOCK_BEATS < BLOCK_BEATS - SHARD_BEATS)) begin
+        ingress_stalls[j]++;
+      end
 
       // accepted beat
       if (link_rx_valid[j] && (link_rx_ready[j] === 1'b1)) begin

@@ -742,6 +742,30 @@
     finish_operation(40000);
     peer_tx_delay[0] = 0;
     peer_tx_interval = BLOCK_BEATS;
+
+    // Phase-2 shards only, so the sequencer's count of owed forwards is
+    // cleared by phase-2 forwards alone and a misreported forward hangs it.
+    c = small_config(1, 4, 0, 1'b0, 1'b1);
+    c.fwd_mask    = 8'h00;
+    c.send_enable = 1'b0;
+    begin_operation(c);
+    finish_operation(40000);
+
+    // A lone block at full rate, with nothing else on the banks, enters
+    // without a stall between its first and last shard.
+    c = small_config(1, 0, 0);
+    c.send_enable = 1'b0;
+    for (int j = 0; j < RINGS; j++) ingress_stalls[j] = 0;
+    ingress_stall_watch = 1'b1;
+    begin_operation(c);
+    finish_operation(40000);
+    ingress_stall_watch = 1'b0;
+    for (int j = 0; j < RINGS; j++) begin
+      if (ingress_stalls[j] != 0) begin
+        fail($sformatf("link %0d rx_ready fell in %0d cycles inside a lone block at full rate", j,
+                       ingress_stalls[j]));
+      end
+    end
   endtask
 
   // ==========================================================================

@@ -3,7 +3,7 @@
 # ============================================================================
 # Run from the project's root, after the level's make targets:
 #   MACRO_LEF_LIST=build/lists/macros.lef.list LEVEL=age_top \
-#   FIGURE_DEF=build/age_top/placed.def FIGURE_PNG=doc/figures/age_top_placed.png \
+#   FIGURE_DEF=build/age_top/final.def FIGURE_PNG=doc/figures/age_top_routed.png \
 #   QT_QPA_PLATFORM=offscreen openroad -no_splash -exit doc/figures/draw.tcl
 
 source flow/common/platform.tcl
@@ -18,7 +18,6 @@ gui::show {
     gui::set_display_controls "Nets/Power" visible false
     gui::set_display_controls "Nets/Ground" visible false
     gui::set_display_controls "Instances/Physical/*" visible false
-    gui::set_display_controls "Layers/M*" visible false
     gui::set_display_controls "Layers/V*" visible false
     save_image -width 900 $::env(FIGURE_PNG)
 } false

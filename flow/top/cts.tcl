@@ -1,0 +1,451 @@
+# ============================================================================
+# cts.tcl : top clock trees, slice clock lead and repair
+# ============================================================================
+
+set block      [ord::get_db_block]
+set report_dir [file dirname $output]/reports
+file mkdir $report_dir
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+proc pin_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Flops of one clock, found from its port through buffers and clock gates
+proc clock_flops {block clock} {
+    set flops {}
+    set pending [list [[$block findBTerm $clock] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { continue }
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match SDF* $master_name] && $pin eq "CLK"} {
+                lappend flops $inst
+            } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+                set out_net [[$inst findITerm Y] getNet]
+                if {$out_net ne "NULL"} { lappend pending $out_net }
+            } elseif {[string match ICG* $master_name] && $pin eq "CLK"} {
+                set out_net [[$inst findITerm GCLK] getNet]
+                if {$out_net ne "NULL"} { lappend pending $out_net }
+            }
+        }
+    }
+    return $flops
+}
+
+# ----------------------------------------------------------------------------
+# Slice insertion delay
+# ----------------------------------------------------------------------------
+
+# The slice's view gives its clock insertion as the clk_link pin's
+# max_clock_tree_path arc, over the input slew, and the pin's load. The slow
+# corner's rising insertion at a 20 ps slew, about what a row buffer gives,
+# sets the lead.
+proc slice_clock_view {path slew} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    if {![regexp {pin\("clk_link"\)\s*\{[^\}]*?\scapacitance\s*:\s*([0-9.eE]+)} $text -> load]} {
+        error "no clk_link capacitance in $path"
+    }
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(([A-Za-z0-9_]+)\)\s*\{\s*values\s*\(\s*"([^"]+)"} $text -> template values]} {
+        error "no max_clock_tree_path arc in $path"
+    }
+    set values [split $values ,]
+    if {$template eq "scalar"} { return [list [lindex $values 0] $load] }
+    if {![regexp "lu_table_template\\($template\\)\\s*\\{\[^\\}\]*?index_1\\s*\\(\\s*\"(\[^\"\]+)\"" $text -> index]} {
+        error "no template $template in $path"
+    }
+    set index [split $index ,]
+    set insertion [lindex $values end]
+    for {set point 1} {$point < [llength $index]} {incr point} {
+        set low [lindex $index [expr {$point - 1}]]
+        set high [lindex $index $point]
+        if {$slew <= $high} {
+            set fraction [expr {($slew - $low) / ($high - $low)}]
+            set before [lindex $values [expr {$point - 1}]]
+            set insertion [expr {$before + $fraction * ([lindex $values $point] - $before)}]
+            break
+        }
+    }
+    return [list $insertion $load]
+}
+lassign [slice_clock_view $::env(BUILD)/age_slice/views/age_slice_slow.lib 20.0] slice_insertion slice_clock_load
+puts [format "cts: slice insertion delay %.1f ps, clock pin load %.1f fF at SS" $slice_insertion $slice_clock_load]
+
+# ----------------------------------------------------------------------------
+# Slices off the tree
+# ----------------------------------------------------------------------------
+
+# The slices' clock pins are taken off before the tree is built, so that the
+# builder puts them on no macro tree of its own. They are driven afterwards
+# by a trunk of its own.
+set slices {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set clock_pin [$inst findITerm clk_link]
+    if {$clock_pin eq "NULL"} { error "[$inst getName] has no clk_link pin" }
+    $clock_pin disconnect
+    lappend slices $inst
+}
+if {[llength $slices] != 8} { error "[llength $slices] slices found, 8 expected" }
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+    {*}$::env(CTS_TOOL_ARGS)
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Chains by clock leaf
+# ----------------------------------------------------------------------------
+
+# The chains are stitched again with each leaf's flops together, so that
+# only the hops between leaves can miss hold in shift. Leaves follow each
+# other in bands of 10.8 um, snaking, and clk_link's order is cut into
+# chains 16 to 23.
+set band [ord::microns_to_dbu 10.8]
+proc leaf_order {flops band} {
+    set leaves [dict create]
+    foreach inst $flops {
+        dict lappend leaves [[$inst findITerm CLK] getNet] [list $inst {*}[inst_centre $inst]]
+    }
+    set bands [dict create]
+    dict for {net members} $leaves {
+        set sum_x 0
+        set sum_y 0
+        foreach member $members { incr sum_x [lindex $member 1]; incr sum_y [lindex $member 2] }
+        set count [llength $members]
+        dict lappend bands [expr {$sum_y / $count / $band}] [list [expr {$sum_x / $count}] $members]
+    }
+    set order {}
+    set west_first 1
+    foreach key [lsort -integer [dict keys $bands]] {
+        set row [lsort -integer -index 0 [dict get $bands $key]]
+        if {!$west_first} { set row [lreverse $row] }
+        foreach group $row {
+            set members [lsort -integer -index 1 [lindex $group 1]]
+            if {!$west_first} { set members [lreverse $members] }
+            foreach member $members { lappend order [lindex $member 0] }
+        }
+        set west_first [expr {!$west_first}]
+    }
+    return $order
+}
+
+# No chain may end on a synchronizer's first stage.
+proc off_the_end {order} {
+    for {set turns 0} {$turns < [llength $order] && [regexp {sync.*stage1} [[lindex $order end] getName]]} {incr turns} {
+        set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+    }
+    return $order
+}
+
+set chain_plan [dict create]
+set link_order [leaf_order [clock_flops $block clk_link] $band]
+set per_chain [expr {int(ceil([llength $link_order] / 8.0))}]
+for {set index 0} {$index < 8} {incr index} {
+    dict set chain_plan [expr {16 + $index}] \
+        [off_the_end [lrange $link_order [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]]
+}
+dict set chain_plan 24 [off_the_end [leaf_order [clock_flops $block clk_ft] $band]]
+dict set chain_plan 25 [off_the_end [leaf_order [clock_flops $block clk_fab] $band]]
+
+set channel [open [file dirname $output]/scan_chains.txt w]
+puts $channel [format "%-6s %-12s %-12s %8s %11s" chain scan_in scan_out flops inversions]
+dict for {chain order} $chain_plan {
+    set si_net [$block findNet scan_in_buffered_$chain]
+    if {$si_net eq "NULL"} { error "scan input $chain was not stitched" }
+    set out_driver [[[$block findBTerm "scan_out\[$chain\]"] getNet] getFirstOutput]
+    set out_input [[$out_driver getInst] findITerm A]
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $si_net
+        set si_net [[$inst findITerm QN] getNet]
+    }
+    $out_input disconnect
+    $out_input connect $si_net
+    puts $channel [format "%-6d %-12s %-12s %8d %11d" $chain "scan_in\[$chain\]" "scan_out\[$chain\]" \
+        [llength $order] [llength $order]]
+}
+close $channel
+
+# Repair buffers of the old hops now drive nothing and are removed.
+set removed 0
+set dangling 1
+while {$dangling} {
+    set dangling 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { continue }
+        set out_net [[$inst findITerm Y] getNet]
+        if {$out_net ne "NULL" && ([llength [$out_net getITerms]] > 1 || [llength [$out_net getBTerms]])} { continue }
+        odb::dbInst_destroy $inst
+        if {$out_net ne "NULL"} { odb::dbNet_destroy $out_net }
+        incr removed
+        set dangling 1
+    }
+}
+puts "cts: $removed buffers of the old scan hops removed"
+
+# ----------------------------------------------------------------------------
+# Register arrival
+# ----------------------------------------------------------------------------
+
+proc arrival_spread {flops} {
+    set sum 0.0
+    set earliest 1e30
+    set latest -1e30
+    foreach inst $flops {
+        set arrival [pin_arrival [$inst findITerm CLK]]
+        set sum [expr {$sum + $arrival}]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return [list [expr {$sum / [llength $flops]}] $earliest $latest]
+}
+set mean_arrival [lindex [arrival_spread [clock_flops $block clk_link]] 0]
+
+# ----------------------------------------------------------------------------
+# Tree cells
+# ----------------------------------------------------------------------------
+
+# Repair must leave every tree alone.
+set tree_cells {}
+foreach clock {clk_link clk_ft clk_fab} {
+    set pending [list [[$block findBTerm $clock] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { continue }
+            set inst [$iterm getInst]
+            set master_name [[$inst getMaster] getName]
+            if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
+                set out_net [[$inst findITerm Y] getNet]
+            } elseif {[string match ICG* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+                set out_net [[$inst findITerm GCLK] getNet]
+            } else {
+                continue
+            }
+            lappend tree_cells $inst
+            if {$out_net ne "NULL"} { lappend pending $out_net }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Slice clock trunk
+# ----------------------------------------------------------------------------
+
+# Each slice pin must see the clock its insertion delay ahead of the mean
+# register. The slices get a trunk of their own: a BUFx16f at the port
+# starts a chain of BUFx12f repeaters up the spine, one a slice row, and
+# each repeater feeds a BUFx12f that drives its row's two pins. A single
+# wire up the spine reached the north row with a 560 ps slew.
+#
+# The register tree is then delayed at its root by BUFx4 stages until its
+# mean arrival lies the insertion delay behind the latest row, and a row
+# that arrives early gets BUFx2 stages ahead of its driver. Each lead ends
+# within half a stage of the target.
+proc place_new {block master_name name x y} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+proc clock_net {block name} {
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+set port_term [$block findBTerm clk_link]
+set port_box  [$port_term getBBox]
+set port_net  [$port_term getNet]
+set spine_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set head [place_new $block BUFx16f_ASAP7_75t_R slice_clock_head $spine_x [expr {[$port_box yMax] + 2000}]]
+set feed_net [clock_net $block slice_clock_feed0]
+[$head findITerm A] connect $port_net
+[$head findITerm Y] connect $feed_net
+set trunk_cells [list $head]
+
+set rows [dict create]
+foreach inst $slices {
+    set pin_box [[$inst findITerm clk_link] getBBox]
+    dict lappend rows [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}] $inst
+}
+set row_inputs [dict create]
+set row_index 0
+foreach pin_y [lsort -integer [dict keys $rows]] {
+    set repeater [place_new $block BUFx12f_ASAP7_75t_R slice_clock_repeater$row_index $spine_x [expr {$pin_y + 4000}]]
+    set next_feed [clock_net $block slice_clock_feed[expr {$row_index + 1}]]
+    [$repeater findITerm A] connect $feed_net
+    [$repeater findITerm Y] connect $next_feed
+    set driver [place_new $block BUFx12f_ASAP7_75t_R slice_clock_row$row_index $spine_x $pin_y]
+    set row_net [clock_net $block slice_clock_row${row_index}_net]
+    [$driver findITerm A] connect $next_feed
+    [$driver findITerm Y] connect $row_net
+    foreach inst [dict get $rows $pin_y] { [$inst findITerm clk_link] connect $row_net }
+    lappend trunk_cells $repeater $driver
+    dict set row_inputs $row_index [list [$driver findITerm A] [lindex [dict get $rows $pin_y] 0] $pin_y 0 $next_feed]
+    set feed_net $next_feed
+    incr row_index
+}
+
+proc register_mean {block} {
+    set sum 0.0
+    set flops [clock_flops $block clk_link]
+    foreach inst $flops { set sum [expr {$sum + [pin_arrival [$inst findITerm CLK]]}] }
+    return [expr {$sum / [llength $flops]}]
+}
+
+set lead_target $slice_insertion
+set half_stage  8.0
+foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getName] ne "slice_clock_head" && ![$iterm isOutputSignal]} { set root_input $iterm }
+}
+lassign [inst_centre [$root_input getInst]] root_x root_y
+set root_stages 0
+for {set pass 0} {$pass < 40} {incr pass} {
+    estimate_parasitics -placement
+    set latest 0.0
+    dict for {row entry} $row_inputs {
+        set latest [expr {max($latest, [pin_arrival [[lindex $entry 1] findITerm clk_link]])}]
+    }
+    set mean_arrival [register_mean $block]
+    if {$mean_arrival - $latest >= $lead_target - $half_stage} { break }
+    set stage [place_new $block BUFx4_ASAP7_75t_R clk_link_root_delay$root_stages $root_x $root_y]
+    set stage_net [clock_net $block clk_link_root_delay${root_stages}_net]
+    $root_input disconnect
+    [$stage findITerm A] connect $port_net
+    [$stage findITerm Y] connect $stage_net
+    $root_input connect $stage_net
+    set root_input [$stage findITerm A]
+    lappend trunk_cells $stage
+    incr root_stages
+}
+puts [format "cts: register tree delayed by %d stages, mean arrival %.1f ps" $root_stages $mean_arrival]
+
+for {set pass 0} {$pass < 40} {incr pass} {
+    estimate_parasitics -placement
+    set added 0
+    dict for {row entry} $row_inputs {
+        lassign $entry input inst pin_y stages feed
+        set lead [expr {$mean_arrival - [pin_arrival [$inst findITerm clk_link]]}]
+        if {$lead - $lead_target <= $half_stage} { continue }
+        set stage [place_new $block BUFx2_ASAP7_75t_R slice_clock_row${row}_delay$stages $spine_x $pin_y]
+        set stage_net [clock_net $block slice_clock_row${row}_delay${stages}_net]
+        $input disconnect
+        [$stage findITerm A] connect $feed
+        [$stage findITerm Y] connect $stage_net
+        $input connect $stage_net
+        lappend trunk_cells $stage
+        dict set row_inputs $row [list [$stage findITerm A] $inst $pin_y [incr stages] $feed]
+        incr added
+    }
+    if {!$added} { break }
+}
+detailed_placement
+estimate_parasitics -placement
+set mean_arrival [register_mean $block]
+dict for {row entry} $row_inputs {
+    lassign $entry input inst pin_y stages
+    puts [format "cts: slice row %d, %d delay stages, lead %.1f ps for %.1f" $row $stages \
+        [expr {$mean_arrival - [pin_arrival [$inst findITerm clk_link]]}] $lead_target]
+}
+
+foreach inst [concat $tree_cells $trunk_cells] {
+    set_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set_dont_touch [get_nets [[$iterm getNet] getName]] }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets now count from the built tree. The scan enable is left free,
+# so that shift paths get hold repair along with the functional ones.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair at SS and FF
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 6 -setup_margin 0
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+proc clock_slack {clock delay corner} {
+    set worst ""
+    set total 0.0
+    foreach path [find_timing_paths -path_delay $delay -path_group $clock -corner $corner \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e30] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$slack < 0} { set total [expr {$total + $slack}] }
+    }
+    if {$worst eq ""} { return {0 0} }
+    list $worst $total
+}
+
+set channel [open $report_dir/cts_summary.rpt w]
+puts $channel [format "%-10s %-6s %10s %12s %10s %12s" clock corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach clock {clk_link clk_ft clk_fab} {
+    foreach view_corner {slow fast} {
+        lassign [clock_slack $clock max $view_corner] setup_worst setup_total
+        lassign [clock_slack $clock min $view_corner] hold_worst hold_total
+        puts $channel [format "%-10s %-6s %10.1f %12.1f %10.1f %12.1f" $clock $view_corner \
+            $setup_worst $setup_total $hold_worst $hold_total]
+    }
+}
+puts $channel ""
+puts $channel [format "%-10s %8s %10s %10s %10s" clock flops "mean ps" "earliest" "spread ps"]
+foreach clock {clk_link clk_ft clk_fab} {
+    set flops [clock_flops $block $clock]
+    lassign [arrival_spread $flops] mean earliest latest
+    puts $channel [format "%-10s %8d %10.1f %10.1f %10.1f" $clock [llength $flops] $mean $earliest [expr {$latest - $earliest}]]
+    if {$clock eq "clk_link"} { set mean_arrival $mean }
+}
+puts $channel ""
+puts $channel [format "%-10s %10s %10s %10s" slice "pin ps" "lead ps" "target ps"]
+foreach inst $slices {
+    set arrival [pin_arrival [$inst findITerm clk_link]]
+    puts $channel [format "%-10s %10.1f %10.1f %10.1f" [$inst getName] $arrival \
+        [expr {$mean_arrival - $arrival}] $lead_target]
+}
+close $channel
+report_clock_skew > $report_dir/cts_skew.rpt
+report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/cts_hold.rpt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

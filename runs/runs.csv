@@ -1,0 +1,15 @@
+run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,commit
+001,2026-12-25 18:53,age_slice,global route (stopped),0.0430,0.000,0.0075,1528,,,364485f+
+002,2026-12-25 19:00,age_slice,global route (stopped),0.0459,0.000,0.0104,1776,,,364485f+
+003,2026-12-25 19:03,age_slice,global route (stopped),-0.0445,-0.103,-0.0082,0,,,364485f+
+004,2026-12-25 19:05,age_slice,global route (stopped),-0.0691,-0.202,0.0122,0,,,364485f+
+005,2026-12-25 19:08,age_slice,global route (stopped),,,,3,,,364485f+
+006,2026-12-25 19:11,age_slice,global route (stopped),-0.0355,-0.079,0.0092,0,,,364485f+
+007,2026-12-25 19:15,age_slice,sign-off (FAIL),0.0360,0.000,0.0012,0,1194,5914.5,364485f+
+008,2026-12-25 19:50,age_slice,global route (stopped),-0.0783,-0.679,0.0137,32558,,,364485f+
+009,2026-12-25 19:57,age_slice,global route (stopped),-0.0636,-0.279,0.0138,3,,,364485f+
+010,2026-12-25 20:35,age_slice,global route (stopped),-0.0874,-0.457,0.0144,2077,,,364485f+
+011,2026-12-25 20:44,age_slice,global route (stopped),-0.2768,-27.268,0.0145,2438,,,364485f+
+012,2026-12-25 19:31,age_top,global route (stopped),-0.1042,-7.842,-0.2371,0,,,f5d8a0c+
+013,2026-12-25 19:58,age_top,global route (stopped),-0.3155,-84.397,-0.0440,0,,,f5d8a0c+
+014,2026-12-25 20:43,age_top,final (routed despite timing),-0.3261,-93.636,-0.0221,0,422,8611.0,f5d8a0c+

@@ -238,3 +238,21 @@ that it can cause. The findings are given in the following table.
        cycle as the credit pin that it counts.
      - Bench peer that grants its first credit in the cycle that both ends
        are up.
+   * - 21
+     - The testbench bounds the first egress start of an operation at 18
+       cycles after the shard's last ingress beat. The figure is the
+       present egress pipeline's, not the specification's, so a deliberate
+       change of that pipeline fails the bench.
+     - low
+     - None yet. The bound is kept because it is the only check that
+       catches a lost flush or settle in the egress.
+     - All runs; the bound is to be revised with any egress change.
+   * - 22
+     - The crossbar-write skid of the slice loses a beat when three entries
+       wait and a push arrives without a pop. No run reaches that state,
+       since the skid peaks at four entries with one issue a cycle, but it
+       is not proved unreachable.
+     - medium
+     - Open. A proof of the skid's occupancy bound, or a run that reaches
+       it, is still to be written.
+     - Slice-level mutant draw (listed in the open sign-off items).

@@ -96,6 +96,14 @@ set_input_delay  {*}$link_outside -min   0.0 $scan_link_in
 set_output_delay {*}$link_outside -max 330.0 $scan_link_out
 set_output_delay {*}$link_outside -min   0.0 $scan_link_out
 
+# No setup check on the scan ports in this mode. scan_en is held at 0 here
+# (case analysis above; the bench asserts it in every functional run), so
+# each chain's first flop takes its D input and not the scan input, and
+# scan_out is read by nobody but the tester in the shift mode, where these
+# paths are timed at 100 MHz. Hold stays checked, as at every clocked port.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to   [get_ports {scan_out[*]}]
+
 # ----------------------------------------------------------------------------
 # clk_ft: pass-through
 # ----------------------------------------------------------------------------

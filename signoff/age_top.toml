@@ -91,6 +91,13 @@ sdc  = ["sdc/age_top_func.sdc"]
 name = "shift"
 sdc  = ["sdc/age_top_shift.sdc"]
 
+# register-port inputs that no register reads
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[26]",
+          "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "HTRANS bit 0 only tells BUSY from IDLE and SEQ from NONSEQ, which the port treats alike; the write-data bits are reserved in every register of the map and are ignored on writes"
+
 # scan
 [[inserted]]
 hold   = { scan_en = 0 }
@@ -119,7 +126,13 @@ reason = "held in clk_fab from the toggle until the acknowledge, and read in clk
 [[crossing]]
 scheme = "synchroniser"
 from   = ["ahb_hresetn"]
+to     = ["u_reset.u_sync_ahb.*"]
 reason = "the fabric bus reset enters clk_link through the two-stage u_reset.u_sync_ahb"
+
+[[crossing]]
+scheme = "other"
+from   = ["ahb_hresetn"]
+reason = "in clk_fab the bus reset is a synchronous input of the register port, released on a clk_fab edge and timed with the bus's 1.0 ns input delay; only its path into clk_link crosses"
 
 # register port, clk_link to clk_fab
 [[crossing]]

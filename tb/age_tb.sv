@@ -87,6 +87,13 @@ module age_tb;
   // The engine is the only subordinate on its bus
   assign ahb_hready = ahb_hreadyout;
 
+  // Every run here is functional: the scan enable stays low throughout, so
+  // no chain's scan input is ever selected. The functional constraints rest
+  // on this (no setup check on the scan ports in that mode).
+  always @(posedge clk_link) begin
+    if (scan_en !== 1'b0) $error("scan_en left 0 in a functional run");
+  end
+
   age_top dut (
     .clk_link       (clk_link),
     .clk_ft         (clk_ft),

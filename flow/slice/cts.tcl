@@ -202,6 +202,36 @@ foreach bank $banks {
 }
 detailed_placement
 
+# The lead counts from the bank's own input registers, as the plan has it,
+# not from the mean register: the skid entries that drive the write data
+# sit behind clock gates and arrive up to 95 ps after the mean, and a lead
+# from the mean left the write paths 78 to 124 ps short at SS while the
+# read paths kept 115 ps (trial placements before run 015).
+set input_arrival [dict create]
+foreach entry $taps {
+    lassign $entry inst
+    set name [$inst getName]
+    set sum 0.0
+    set count 0
+    set seen [dict create]
+    set inputs [get_pins -quiet [list $name/wd_in* $name/addr_in* $name/we_in $name/ce_in]]
+    foreach start [get_fanin -to $inputs -startpoints_only] {
+        set start_name [get_full_name $start]
+        set slash [string last / $start_name]
+        if {$slash < 0} { continue }
+        set owner [$block findInst [string range $start_name 0 [expr {$slash - 1}]]]
+        if {$owner eq "NULL" || ![string match SDF* [[$owner getMaster] getName]]} { continue }
+        if {[dict exists $seen [$owner getName]]} { continue }
+        dict set seen [$owner getName] 1
+        set sum [expr {$sum + [pin_arrival [$owner findITerm CLK]]}]
+        incr count
+    }
+    if {!$count} { error "no input register found for [$inst getName]" }
+    dict set input_arrival $inst [expr {$sum / $count}]
+    puts [format "cts: %s input registers %d, mean arrival %.1f ps (all registers %.1f)" $name $count \
+        [dict get $input_arrival $inst] $mean_arrival]
+}
+
 # Each bank tries up to 60 ungated tree nets within 100 um, nearest to the
 # lead by a first estimate, and keeps the one whose measured lead is
 # closest. The estimate alone missed by up to 120 ps.
@@ -215,7 +245,7 @@ foreach entry $taps {
         lassign $candidate net arrival x y
         set distance [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
         if {$distance > $reach} { continue }
-        lappend ranked [list $net [expr {abs($arrival + $tap_delay + 0.15 * $distance - ($mean_arrival - $bank_lead))}]]
+        lappend ranked [list $net [expr {abs($arrival + $tap_delay + 0.15 * $distance - ([dict get $input_arrival $inst] - $bank_lead))}]]
     }
     if {![llength $ranked]} { error "no clock net within $reach um of [$inst getName]" }
     dict set candidates $inst [lrange [lsort -real -index 1 $ranked] 0 [expr {$trials - 1}]]
@@ -234,7 +264,7 @@ for {set trial 0} {$trial < $trials} {incr trial} {
     estimate_parasitics -placement
     foreach entry $taps {
         lassign $entry inst tap
-        set lead [expr {$mean_arrival - [pin_arrival [$inst findITerm clk]]}]
+        set lead [expr {[dict get $input_arrival $inst] - [pin_arrival [$inst findITerm clk]]}]
         dict lappend measured $inst [list [[$tap findITerm A] getNet] [expr {abs($lead - $bank_lead)}]]
     }
 }
@@ -256,7 +286,7 @@ foreach entry $taps {
         $input disconnect
         $input connect [lindex $choice 0]
         estimate_parasitics -placement
-        set error [expr {abs($mean_arrival - [pin_arrival [$inst findITerm clk]] - $bank_lead)}]
+        set error [expr {abs([dict get $input_arrival $inst] - [pin_arrival [$inst findITerm clk]] - $bank_lead)}]
         if {$error < $best_error} { set best_error $error; set best_net [lindex $choice 0] }
     }
     $input disconnect
@@ -276,7 +306,8 @@ foreach entry $taps {
     lassign $entry inst tap
     set_dont_touch [get_cells [$tap getName]]
     set_dont_touch [get_nets [[[$tap findITerm Y] getNet] getName]]
-    puts [format "tap: %s lead %.1f ps from %s" [$inst getName] \
+    puts [format "tap: %s lead %.1f ps on its input registers, %.1f on the mean, from %s" [$inst getName] \
+        [expr {[dict get $input_arrival $inst] - [pin_arrival [$inst findITerm clk]]}] \
         [expr {$mean_arrival - [pin_arrival [$inst findITerm clk]]}] [[[$tap findITerm A] getNet] getName]]
 }
 
@@ -330,7 +361,7 @@ puts $channel [format "%-28s %10.1f ps" "register arrival spread" [expr {$latest
 foreach entry $taps {
     lassign $entry inst
     puts $channel [format "%-28s %10.1f ps" "lead [$inst getName]" \
-        [expr {$mean_arrival - [pin_arrival [$inst findITerm clk]]}]]
+        [expr {[dict get $input_arrival $inst] - [pin_arrival [$inst findITerm clk]]}]]
 }
 foreach view_corner {slow fast} {
     puts $channel [format "%-28s %10.1f ps" "setup WNS $view_corner" [worst_slack -corner $view_corner -max]]

@@ -47,10 +47,21 @@ for {set round 1} {$round <= 3} {incr round} {
 check_placement -verbose
 global_connect
 
-# Without -allow_congestion the stage stops on any overflow, before the
+# The last global route may leave a few congested places, which the
+# detailed router takes in; more than that stops the stage before the
 # detailed router is started on a layout that cannot close. The default
-# rounds left three gcell edges over (run 009).
-global_route -congestion_iterations 100 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+# rounds left three gcell edges over at the bank2 pin edge, one place in
+# the congestion report (run 009), and the 52% outlines 2,077 edges and
+# more (runs 010, 011).
+set overflow_limit 20
+global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+set channel [open $report_dir/route_congestion.rpt]
+set congested [regexp -all {violation type:} [read $channel]]
+close $channel
+puts "route: $congested congested places after the last global route, at most $overflow_limit taken"
+if {$congested > $overflow_limit} {
+    error "global route left $congested congested places, more than $overflow_limit"
+}
 estimate_parasitics -global_routing
 corner_summary "final global route"
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/route_setup.rpt

@@ -202,7 +202,8 @@ that it can cause. The findings are given in the following table.
        36,000-cell limit, since the top synthesizes to about 33,700 cells
        with registers kept. Reads are issued only against a credit, with 8
        cycles from every row, and the channel's round trip is an
-       integration requirement: at most 3 cycles between two engines, or a
+       integration requirement: at most 2 cycles between two engines (3
+       before the receive input register of row 23), or a
        credit within 7 cycles of the beat for another peer (design
        specification, section 2.4).
      - Workload run, whose scale-out peer returns credits as a second
@@ -256,3 +257,40 @@ that it can cause. The findings are given in the following table.
      - Open. A proof of the skid's occupancy bound, or a run that reaches
        it, is still to be written.
      - Slice-level mutant draw (listed in the open sign-off items).
+   * - 23
+     - The scale-out receive buffer was written straight from the pins,
+       and the pins drove the entry clock gates' enables. The entries sit
+       behind those gates, which the tree clocked up to 108 ps after the
+       mean arrival at FF and 68 ps before it at SS, so the inputs took 15
+       hold cells a bit and missed setup at SS by up to 126 ps at the
+       top's global route (after run 014).
+     - medium
+     - A plain input register on ``valid``, ``last`` and ``data`` of each
+       port (516 flops). The port works on it as it did on the pins, one
+       cycle later, and the credit loop grows by that cycle, which takes
+       one cycle from the channel's allowance (design specification,
+       section 2.4).
+     - Top timing at SS and FF; workload, backpressure and framing runs.
+   * - 24
+     - Beats of an aborted operation that wait in a port's receive buffer,
+       or arrive after the abort, were launched into the slices' reserved
+       segments once the flush handed the tokens back, and the next
+       operation sent them on as its own. The old RTL had the same window;
+       the bench met it only when the input register of row 23 moved the
+       beats by a cycle (framing run: link 6 sent operation 3's shard in
+       operation 4).
+     - high
+     - After an abort each port that is up grants no credit and drops every
+       beat until its ``peer_up`` falls (interface specification, section
+       7.5).
+     - Framing run, with the input register of row 23 alone it fails.
+   * - 25
+     - The slice's write-lane selects were decoded from each skid head's
+       one-hot bank field by a 4-input gate and drove 512 multiplexers, the
+       slice's worst path into the SRAM write data (-49.9 ps at the last
+       global route of the 122 x 14 outline).
+     - low
+     - Each skid entry carries eight copies of its beat's parity, one for
+       each 32-bit group of the lanes (72 flops).
+     - Slice timing at SS; every bench run writes both lanes.
+

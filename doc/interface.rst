@@ -363,7 +363,9 @@ sent only against a credit. The send credit count is cleared while ``up`` or
 7.5 Scale-out receive
 ---------------------
 
-Each port has a receive buffer of 8 beats. Once ``up`` and ``peer_up`` are
+Each port has a receive buffer of 8 beats. The receive pins ``valid``,
+``last`` and ``data`` go into a plain input register first, and a beat enters
+the buffer from there one cycle later. Once ``up`` and ``peer_up`` are
 both 1, the port grants 8 credits, one a cycle, and then one credit for every
 beat that leaves the buffer for a slice. Slice segments are never counted as
 credit. Beat 32k to 32k+31 of a received block goes to slice k, and a shard
@@ -373,7 +375,10 @@ both ports want one slice in the same cycle, port 0 goes first. A beat that
 arrives without a credit, or with ``last`` in the wrong place, is a framing
 error of that port and aborts the operation. When ``peer_up`` falls, the
 port drops its partial shard and empties its buffer, and an operation in
-progress is aborted.
+progress is aborted. After an abort, from any cause, each port that is up
+grants no credit and drops every beat that it holds or receives until its
+``peer_up`` falls, so that no beat of the aborted operation reaches a slice
+after the flush.
 
 7.6 Register handshake and resets
 ---------------------------------

@@ -262,10 +262,11 @@ Edge                                                            Cycles
 ==============================================================  ======
 credit counter, loaded from the ``tx_credit`` pin               1
 read issue to the beat at ``tx_data`` (section 1.2)             8
-peer's receive buffer, written from the ``rx_data`` pins        1
+peer's input register on the ``rx_data`` pins                   1
+peer's receive buffer, written from the input register          1
 peer's buffer read by the crossbar writer, credit formed        1
 peer's ``rx_credit`` output register                            1
-total                                                           12
+total                                                           13
 ==============================================================  ======
 
 With 8 credits the port sends 8 beats per loop, so the workload's half rate
@@ -273,10 +274,12 @@ holds for a loop of up to 16 cycles. The engine as a receiver takes one cycle
 more for the first beat of each shard, because a shard is launched into its
 slice a cycle before its first beat moves. At a loop of exactly 16 cycles
 that cycle costs about 0.2% of the rate, so two engines need a loop of 15
-cycles at most. The scale-out channel is therefore limited as follows, which
+cycles at most. The input register on the receive pins, added for the
+top's timing at RTL freeze (design review, row 23), took one of these
+cycles from the channel. The scale-out channel is therefore limited as follows, which
 is an integration requirement.
 
-- Between two engines the channel may add at most 3 cycles (2.8 ns) in all,
+- Between two engines the channel may add at most 2 cycles (1.9 ns) in all,
   counting the beat's direction and the credit's.
 - A peer of another kind must return each credit within 7 cycles of the
   beat at the engine's ``tx_data`` pins, channel included.

@@ -5,6 +5,7 @@ module age_so_port (
     input  wire         clk_link,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         flush,
 
     // Port pins, the send beat itself comes from the egress chain
     input  wire         so_tx_credit,
@@ -56,6 +57,41 @@ module age_so_port (
 
     assign send_enable = alive;
 
+    // Receive input register. The receive pins meet only these plain
+    // flip-flops, which the tree clocks near the mean arrival; all below
+    // works on them as it once did on the pins, one cycle later. Written
+    // straight from the pins, the buffer entries behind their clock gates
+    // were clocked up to 108 ps after the mean at FF, and the pins drove
+    // the gates' enables; the hold cells that this took left the receive
+    // paths up to 126 ps short at SS (top global route after run 014).
+    reg         rx_valid_p;
+    reg         rx_last_p;
+    reg [255:0] rx_data_p;
+
+    always @(posedge clk_link) begin
+        if (!rst_n) begin
+            rx_valid_p <= 1'b0;
+        end else begin
+            rx_valid_p <= so_rx_valid;
+        end
+        rx_last_p <= so_rx_last;
+        rx_data_p <= so_rx_data;
+    end
+
+    // After an abort the port takes no beat until its peer goes down. The
+    // beats of the aborted operation that it holds, and those still on the
+    // way, are dropped; written into the slices after the flush, they
+    // would be taken for the next operation's.
+    reg stopped;
+
+    always @(posedge clk_link) begin
+        if (!rst_n || !alive) begin
+            stopped <= 1'b0;
+        end else if (flush) begin
+            stopped <= 1'b1;
+        end
+    end
+
     // Send credits, cleared while either end is down. The credit pin is
     // counted at its first edge to keep the credit loop short, so the clear
     // follows the peer_up pin in the same cycle. A clear from the registered
@@ -82,7 +118,7 @@ module age_so_port (
 
     assign credit_ok = alive & (credit_count != 8'd0);
 
-    // Framing and credit check, one cycle behind the pins
+    // Framing and credit check, one cycle behind the input register
     reg        rx_valid_q;
     reg        rx_last_q;
     reg        written;
@@ -94,13 +130,13 @@ module age_so_port (
     reg  [2:0] shard_index;
     reg        discard;
 
-    wire       beat      = rx_valid_q & alive;
+    wire       beat      = rx_valid_q & alive & ~stopped;
     wire       misframed = ~discard & (at_last != rx_last_q);
     wire       error     = beat & (no_credit | misframed);
     wire       consumed  = beat & ~no_credit;
     wire [3:0] remaining = outstanding - {3'd0, consumed};
     wire [4:0] held      = {1'b0, remaining} + {1'b0, occupancy} + {4'd0, written};
-    wire       grant     = alive & (held < 5'd8);
+    wire       grant     = alive & ~stopped & (held < 5'd8);
 
     wire       discard_next = (beat & error) ? ~rx_last_q :
                               (beat & rx_last_q) ? 1'b0 : discard;
@@ -114,12 +150,12 @@ module age_so_port (
                                   (rx_last_q | error) ? 5'd0 :
                                   discard ? beat_count : beat_count + 5'd1;
 
-    // A beat is written straight from the pins and checked a cycle later. A
-    // bad beat empties the buffer before the writer can take it, and a beat
-    // that arrives in that cycle becomes the first entry.
-    assign rx_drop = error | ~alive;
+    // A beat is written straight from the input register and checked a
+    // cycle later. A bad beat empties the buffer before the writer can take
+    // it, and a beat that arrives in that cycle becomes the first entry.
+    assign rx_drop = error | ~alive | stopped;
 
-    wire write = so_rx_valid & alive & ~discard_next;
+    wire write = rx_valid_p & alive & ~stopped & ~discard_next;
 
     always @(posedge clk_link) begin
         if (!rst_n) begin
@@ -133,7 +169,7 @@ module age_so_port (
             shard_index  <= 3'd0;
             discard      <= 1'b0;
         end else begin
-            rx_valid_q   <= so_rx_valid;
+            rx_valid_q   <= rx_valid_p;
             so_rx_credit <= grant;
             rx_error     <= error;
             if (!alive) begin
@@ -152,11 +188,11 @@ module age_so_port (
                 discard     <= discard_next;
             end
         end
-        rx_last_q <= so_rx_last;
+        rx_last_q <= rx_last_p;
     end
 
     // Receive buffer, 8 beats. A beat is counted a cycle after it is written,
-    // so the pins reach only the write pointer and the entry enables, and
+    // so the input register reaches only the write pointer and the entry enables, and
     // the written flag covers it in between.
     reg  [2:0] write_ptr;
     reg  [7:0] read_select;
@@ -207,7 +243,7 @@ module age_so_port (
             );
 
             always @(posedge entry_clk) begin
-                value <= {shard_next, so_rx_last, so_rx_data};
+                value <= {shard_next, rx_last_p, rx_data_p};
             end
 
             assign entries[e * 260 +: 260] = value;

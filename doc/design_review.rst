@@ -290,7 +290,12 @@ that it can cause. The findings are given in the following table.
        slice's worst path into the SRAM write data (-49.9 ps at the last
        global route of the 122 x 14 outline).
      - low
-     - Each skid entry carries eight copies of its beat's parity, one for
-       each 32-bit group of the lanes (72 flops).
-     - Slice timing at SS; every bench run writes both lanes.
+     - Tried and withdrawn. With eight copies of the beat's parity in each
+       skid entry (72 flops) the decode left the path, but the last global
+       routes of two runs still missed by 80 and 107 ps on the same lanes,
+       now on the wire to the far banks (a 210 ps stage across the slice),
+       against 50 ps without the copies on the same flow (run 016). The
+       distance from a skid to the far banks is the limit, which a register
+       stage in the lanes would take, at a cycle of write latency.
+     - Slice timing at SS.
 

@@ -51,33 +51,21 @@ module age_staging_bank #(
 
 `include "age_bank_map.vh"
 
-    // Each write entry also carries copies of its beat's parity, one for
-    // each 32-bit group of the lanes, so that the lane selects start at
-    // registers of modest load. Decoded from the one-hot field, one select
-    // drove 512 multiplexers behind a 4-input gate, the slice's worst path
-    // into the SRAM write data (-49.9 ps at the last global route of the
-    // 122 x 14 outline).
-    localparam LANE_GROUPS  = 8;
-    localparam GROUP_BITS   = BANK_WIDTH / LANE_GROUPS;
-    localparam END_BIT      = BANK_WIDTH + 14;
-    localparam ODD_LSB      = BANK_WIDTH + 15;
-    localparam WRITE_WIDTH  = BANK_WIDTH + 15 + LANE_GROUPS;
+    localparam WRITE_WIDTH  = BANK_WIDTH + 15;
     localparam EGRESS_WIDTH = 15;
     localparam WORD_BITS    = $clog2(BANK_WORDS);
 
     // ------------------------------------------------------------------------
     // Stream skid buffers
     // ------------------------------------------------------------------------
-    // Write entry: {parity copies[7:0], end, word[5:0], bank one-hot[7:0], data}
+    // Write entry: {end, word[5:0], bank one-hot[7:0], data}
     // Egress entry: {remote, word[5:0], bank one-hot[7:0]}
     wire [WRITE_WIDTH-1:0]  ingress_entry;
     wire [WRITE_WIDTH-1:0]  remote_entry;
     wire [EGRESS_WIDTH-1:0] egress_entry;
 
-    assign ingress_entry = {{LANE_GROUPS{ingress_beat[0]}}, ingress_end, ingress_segment, ingress_beat[4:3],
-                            8'b1 << ingress_beat[2:0], ingress_data};
-    assign remote_entry  = {{LANE_GROUPS{remote_beat[0]}}, remote_end, remote_segment, remote_beat[4:3],
-                            8'b1 << remote_beat[2:0], remote_data};
+    assign ingress_entry = {ingress_end, ingress_segment, ingress_beat[4:3], 8'b1 << ingress_beat[2:0], ingress_data};
+    assign remote_entry  = {remote_end, remote_segment, remote_beat[4:3], 8'b1 << remote_beat[2:0], remote_data};
     assign egress_entry  = {egress_remote, egress_segment, egress_beat[4:3], 8'b1 << egress_beat[2:0]};
 
     wire                    ingress_first_valid;
@@ -211,33 +199,17 @@ module age_staging_bank #(
     // Write data reaches the banks in an even and an odd lane, so each bank
     // chooses between two streams only. Two entries issue together only when
     // they lie in banks of opposite parity, which consecutive beats always do.
-    wire ingress_first_odd  = ingress_first[ODD_LSB];
-    wire ingress_second_odd = ingress_second[ODD_LSB];
-    wire remote_first_odd   = remote_first[ODD_LSB];
-    wire remote_second_odd  = remote_second[ODD_LSB];
+    wire ingress_first_odd  = |(ingress_first[BANK_WIDTH +: 8]  & 8'b10101010);
+    wire ingress_second_odd = |(ingress_second[BANK_WIDTH +: 8] & 8'b10101010);
+    wire remote_first_odd   = |(remote_first[BANK_WIDTH +: 8]   & 8'b10101010);
+    wire remote_second_odd  = |(remote_second[BANK_WIDTH +: 8]  & 8'b10101010);
     wire ingress_pair       = ingress_first_odd != ingress_second_odd;
     wire remote_pair        = remote_first_odd  != remote_second_odd;
 
-    wire [BANK_WIDTH-1:0] ingress_even_lane;
-    wire [BANK_WIDTH-1:0] ingress_odd_lane;
-    wire [BANK_WIDTH-1:0] remote_even_lane;
-    wire [BANK_WIDTH-1:0] remote_odd_lane;
-
-    genvar group;
-    generate
-        for (group = 0; group < LANE_GROUPS; group = group + 1) begin : lane_group
-            wire ingress_swap = ingress_first[ODD_LSB + group];
-            wire remote_swap  = remote_first[ODD_LSB + group];
-            assign ingress_even_lane[group * GROUP_BITS +: GROUP_BITS] = ingress_swap ?
-                ingress_second[group * GROUP_BITS +: GROUP_BITS] : ingress_first[group * GROUP_BITS +: GROUP_BITS];
-            assign ingress_odd_lane[group * GROUP_BITS +: GROUP_BITS]  = ingress_swap ?
-                ingress_first[group * GROUP_BITS +: GROUP_BITS]  : ingress_second[group * GROUP_BITS +: GROUP_BITS];
-            assign remote_even_lane[group * GROUP_BITS +: GROUP_BITS]  = remote_swap ?
-                remote_second[group * GROUP_BITS +: GROUP_BITS]  : remote_first[group * GROUP_BITS +: GROUP_BITS];
-            assign remote_odd_lane[group * GROUP_BITS +: GROUP_BITS]   = remote_swap ?
-                remote_first[group * GROUP_BITS +: GROUP_BITS]   : remote_second[group * GROUP_BITS +: GROUP_BITS];
-        end
-    endgenerate
+    wire [BANK_WIDTH-1:0] ingress_even_lane = ingress_first_odd ? ingress_second[BANK_WIDTH-1:0] : ingress_first[BANK_WIDTH-1:0];
+    wire [BANK_WIDTH-1:0] ingress_odd_lane  = ingress_first_odd ? ingress_first[BANK_WIDTH-1:0]  : ingress_second[BANK_WIDTH-1:0];
+    wire [BANK_WIDTH-1:0] remote_even_lane  = remote_first_odd  ? remote_second[BANK_WIDTH-1:0]  : remote_first[BANK_WIDTH-1:0];
+    wire [BANK_WIDTH-1:0] remote_odd_lane   = remote_first_odd  ? remote_first[BANK_WIDTH-1:0]   : remote_second[BANK_WIDTH-1:0];
 
     assign egress_go0  = egress_first_ready  && !(|(egress_banks0  & mask_egress0));
     assign egress_go1  = egress_go0  && egress_second_ready  && !(|(egress_banks1  & mask_egress1));
@@ -372,10 +344,10 @@ module age_staging_bank #(
     // ------------------------------------------------------------------------
     // Stream completion pulses
     // ------------------------------------------------------------------------
-    wire ingress_end0 = ingress_first[END_BIT];
-    wire ingress_end1 = ingress_second[END_BIT];
-    wire remote_end0  = remote_first[END_BIT];
-    wire remote_end1  = remote_second[END_BIT];
+    wire ingress_end0 = ingress_first[WRITE_WIDTH-1];
+    wire ingress_end1 = ingress_second[WRITE_WIDTH-1];
+    wire remote_end0  = remote_first[WRITE_WIDTH-1];
+    wire remote_end1  = remote_second[WRITE_WIDTH-1];
     wire egress_last0 = (egress_word0[1:0] == 2'b11) && egress_first[7];
     wire egress_last1 = (egress_word1[1:0] == 2'b11) && egress_second[7];
 

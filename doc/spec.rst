@@ -604,6 +604,21 @@ the trial outline. The outline fixed at RTL freeze is taken from the first
 full pass so that the routed slice lands at 52%, and each 110 um2 of routed
 cells more or less moves it by one grid step in x.
 
+RTL freeze. The RTL and the outlines are fixed from the commit that adds
+this paragraph; a later RTL change needs a reason from a report, a review
+or a failing test, recorded in the design review. The outlines are:
+
+- slice core and die: 210.816 by 120.96 um (122 by 14 grid steps), with
+  the bands of section 6.2 at 11, 40, 19, 40 and 12 grid steps;
+- top die: 508.032 by 544.32 um (aspect 0.933), spine 86.4 um, south band
+  34.56 um, channels 8.64 um.
+
+The slice outline does not reach 52%. The first full pass routed it at
+45.3% (run 007), and three outlines at or near 52% (114 by 14, 123 by 13
+and 118 by 14 grid steps, with two macro arrangements) overflowed at the
+SRAM pin edges (runs 010, 011 and 015). The target stays open with that
+figure.
+
 6.2 Macro arrangement
 ---------------------
 
@@ -612,16 +627,16 @@ row at y = 69.12 um, the highest grid point that fits, so that 5.04 um remain
 above it. From the link edge inwards each row holds a link band, a
 back-to-back pair (R0 then MY), a centre band, a second pair and a crossbar
 band, so that every macro's pin edge faces a logic band. The bands are 11,
-40, 13, 40 and 12 grid steps wide. The macro origins are given in the
+40, 19, 40 and 12 grid steps wide. The macro origins are given in the
 following table, in the slice's R0 coordinates with the link edge at x = 0.
 
 =======  ========  ===========  ====================================
 Column   x (um)    Orientation  Pin edge faces
 =======  ========  ===========  ====================================
 1        19.008    R0           link band (0 to 19.01 um)
-2        53.568    MY           centre band (88.13 to 110.59 um)
-3        110.592   R0           centre band
-4        145.152   MY           crossbar band (179.71 to 200.45 um)
+2        53.568    MY           centre band (88.13 to 120.96 um)
+3        120.960   R0           centre band
+4        155.520   MY           crossbar band (190.08 to 210.82 um)
 =======  ========  ===========  ====================================
 
 The second macro of each pair stands 1.31 um from the first, because 33.25 um

@@ -13,3 +13,7 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,c
 012,2026-12-25 19:31,age_top,global route (stopped),-0.1042,-7.842,-0.2371,0,,,f5d8a0c+
 013,2026-12-25 19:58,age_top,global route (stopped),-0.3155,-84.397,-0.0440,0,,,f5d8a0c+
 014,2026-12-25 20:43,age_top,final (routed despite timing),-0.3261,-93.636,-0.0221,0,422,8611.0,f5d8a0c+
+015,2026-12-25 22:12,age_slice,global route (trial A at 114 x 14; B to F in the record),-0.1423,-1.656,0.0091,670,,,d52ddf0+
+016,2026-12-25 23:00,age_slice,detailed route (part b; router stopped),-0.0799,-0.450,-0.0173,15,11212,,e4ba9a1
+017,2026-12-25 22:50,age_top,global route (trials T1 to T3 stopped),-0.0892,-1.008,-0.0603,0,,,e4ba9a1+
+018,2026-12-25 23:39,age_top,final (routed despite timing),-0.0500,-0.209,-0.0173,0,249,8234.6,dcfb5ec+

@@ -112,6 +112,16 @@ from   = ["rst_link_n"]
 modes  = ["func"]
 reason = "the link reset is asynchronous and is synchronized into clk_link and clk_fab"
 
+# Scan inputs in the functional mode. With no setup check there (the scan
+# enable is held at 0, so no scan input is selected), the sign-off takes
+# them as asynchronous; the tester holds them still in that mode.
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "the tester holds the scan inputs still outside the shift mode, and with scan_en at 0 no slice flop takes its scan input"
+
 # register port, clk_fab to clk_link
 [[crossing]]
 scheme = "synchroniser"

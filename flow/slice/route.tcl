@@ -72,8 +72,12 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/route
 # may still be open here.
 set setup_floor -40.0
 set hold_floor  -5.0
+# A run for a first sign-off reading may route regardless, with
+# ROUTE_DESPITE_TIMING set, and says so in its log.
 if {[worst_slack -max] < $setup_floor || [worst_slack -min] < $hold_floor} {
-    error "timing too far from closure for detailed routing: setup [worst_slack -max], hold [worst_slack -min]"
+    set message "timing too far from closure for detailed routing: setup [worst_slack -max], hold [worst_slack -min]"
+    if {![info exists ::env(ROUTE_DESPITE_TIMING)]} { error $message }
+    puts "route: $message, routed for a sign-off reading"
 }
 # ----------------------------------------------------------------------------
 # Antennas and detailed route

@@ -238,7 +238,10 @@ puts "scan: enable tree of $buffer_count buffers in $level levels over [llength 
 # ----------------------------------------------------------------------------
 
 # Earlier repair took the buffer off a few inputs, which then meet logic
-# at the pin. Each such input gets a buffer again, kept by dont_touch.
+# at the pin (six in run 007). Each such input gets a buffer again, kept by
+# dont_touch. An input that meets one buffer or one flip-flop is left
+# alone: buffers on all 485 inputs crowded the pin edges of both bands and
+# left 15 congested places after global routing (run 016).
 set buffered 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} { continue }
@@ -249,7 +252,7 @@ foreach bterm [$block getBTerms] {
     set loads [$net getITerms]
     if {[llength $loads] == 0} { continue }
     set first_master [[[lindex $loads 0] getInst] getMaster]
-    if {[llength $loads] == 1 && [string match BUF* [$first_master getName]]} { continue }
+    if {[llength $loads] == 1 && [regexp {^(BUF|SDF|DFF)} [$first_master getName]]} { continue }
     set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] \
         -buffer_name port_buffer -net_name port_net]
     set_dont_touch $buffer

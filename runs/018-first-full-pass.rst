@@ -60,3 +60,72 @@ Slice (the layout of run 007, run again on this commit):
    clock_latency_ns=0.367 clock_skew_ns=0.064 cell_area_um2=5830.8
 
 Every open item is a row of ``signoff/pending``, as after run 007.
+
+Flat timing
+===========
+
+``make flat-timing`` linked both levels' final netlists, read each slice
+copy's parasitics with -path and the top's own, and timed each mode at
+the slow and fast corners (all figures in ps):
+
+========================  =========  =========  ==========  ==========
+Figure                    func SS    func FF    shift SS    shift FF
+========================  =========  =========  ==========  ==========
+setup, worst              -31.2      +173.7     +255.5      +618.1
+hold, worst               -66.7      -76.7      -28.0       -33.7
+setup into the slices     +29.5      +262.5     +8,845.2    +9,062.8
+hold into the slices      -66.7      -76.7      -28.0       -33.7
+setup out of the slices   +15.4      +351.4     +8,802.5    +9,150.7
+hold out of the slices    +107.0     +21.7      +165.1      +80.4
+========================  =========  =========  ==========  ==========
+
+Every hold miss lies on paths into the slices, the link inputs first.
+The trunk leads each slice's clock pin by the slice's insertion at SS
+(403 ps), which is more than the slice needs at the other corners, and
+the top adds no hold delay on the nets from a link port to its slice pin.
+
+Diagnosis and what closure will do next
+=======================================
+
+- Top hold into the slices (sign-off -47.6 ps at FF, flat -76.7 ps): set
+  the trunk's lead from the slice's views at both corners, and give the
+  link inputs delay cells at the top where the lead cannot serve both.
+- Top setup (sign-off -15.0 ps on 7 endpoints): the receive stop flag and
+  the pin-level credit clear into clock-gate enables; local placement
+  first.
+- Port buffers and missing parasitics at the link ports: the link pins of
+  the slices abut the die edge by design; a buffer per link bit at the top
+  or a port buffer inside the slice is to be chosen.
+- Router faults: 249 at the top, mostly M5 in the spine; 1,194 markers in
+  the slice at its centre pin edges.
+- The slice's write lanes into the far banks (run 016): a register stage
+  in the lanes.
+
+Top sign-off
+============
+
+The top's whole run, in both modes, judged 26 checks in 3 h 27 min (3 do
+not apply), of which two timing audits took an hour each; its routing
+check was then stopped unfinished for the session's time, and levels,
+goals, faults and record were not reached. Lines as printed:
+
+.. code-block:: text
+
+   PASS: lock size design equiv bench rtl coverage gatesim mutants grid placement
+         macros power corners exceptions constrained sdc
+   FAIL  structure    7 of 8   (pending row for the unread inputs no longer needed)
+   FAIL  crossings    8 of 10  (16 scan-input crossings unlisted; stale pending row)
+   FAIL  lvs          6 of 7   9 shorts
+   FAIL  parasitics   0 of 3   4,144 abutted link-port nets without wire
+   FAIL  electrical  10 of 13  29 slew pins at the slices' link outputs; 4,188 ports
+                               without a buffer
+   FAIL  slack       29 of 36  setup/func/SS -15.0 ps (7 endpoints); hold/func/FF
+                               -47.6 ps (566 endpoints, link inputs into the slices)
+   FAIL  drc          3 of 12  191 markers at the router faults
+   FAIL  clocks      19 of 22  port skew 47.6 ps (13 registers); clock slew 92.7 ps at
+                               TT behind the receive-entry clock gates
+   FAIL  ir           0 of 2   VDD 4.25 %, VSS 4.58 % (at most 1.8 %)
+
+The stale pending rows were removed and the scan-input crossings listed
+as static after the run; neither change is judged yet. Every other
+failure is a row of ``signoff/pending``.

@@ -29,8 +29,11 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 # Layout stages
 # ----------------------------------------------------------------------------
 
-# The tree builder spends skew on data paths unless -max_skew bounds it.
-CTS_TOOL_ARGS := -max_skew 25
+# The tree builder spends skew on data paths unless -max_skew bounds it. At
+# the top, leaves of the scale-out receive buffers spanned up to 75 um
+# unless their span and fanout are bounded.
+CTS_TOOL_ARGS_age_top := -sink_clustering_max_diameter 30 -sink_clustering_size 24
+CTS_TOOL_ARGS = -max_skew 25 $(CTS_TOOL_ARGS_$(LEVEL))
 
 # A detailed route that does not close is stopped after 40 minutes.
 ROUTE_TOOL_ARGS := -droute_time_limit 2400

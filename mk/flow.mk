@@ -7,7 +7,7 @@ OUT          ?= $(BUILD)/$(LEVEL)
 FLOW_LEVEL   ?= flow/$(patsubst age_%,%,$(LEVEL))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: synth floorplan place report views early-inputs equiv check-floorplan picture \
+.PHONY: synth floorplan place report views early-inputs equiv check-floorplan picture eco \
         check-withdrawn cell-counts stitch cts route final gds pictures FORCE
 FORCE:
 
@@ -119,7 +119,7 @@ $(foreach stage,$(REPORT_STAGES),$(eval STAGE_INPUT_$(stage) := $(OUT)/$(LAST_ST
 
 # Stages that repair timing see the slow and fast corners at once.
 REPAIR_CORNERS := slow fast
-$(foreach stage,cts route final report,$(eval $(OUT)/$(stage).odb $(OUT)/$(stage).done: \
+$(foreach stage,cts route eco final report,$(eval $(OUT)/$(stage).odb $(OUT)/$(stage).done: \
   private export CORNERS := $(REPAIR_CORNERS)))
 
 stage_files = $(STAGE_INPUT_$(1)) $(FLOW_LEVEL)/$(firstword $(subst -, ,$(1))).tcl $(COMMON_TCL) \
@@ -134,6 +134,7 @@ floorplan: $(OUT)/floorplan.odb
 stitch:    $(OUT)/stitch.odb
 cts:       $(OUT)/cts.odb
 route:     $(OUT)/route.odb
+eco:       $(OUT)/eco.odb
 final:     $(OUT)/final.odb
 report:    $(OUT)/report.done
 views:     $(foreach corner,$(VIEW_CORNERS),$(OUT)/views-$(corner).done)

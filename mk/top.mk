@@ -7,7 +7,7 @@
 
 # The outer make exports the settings of its own level, so the inner one
 # starts without them.
-TOP_STAGES := floorplan pins grid scan placed stitch cts route final
+TOP_STAGES := floorplan pins grid scan placed stitch cts route eco final
 TOP_MAKE    = env -u LEVEL -u RTL_FILES -u BLACKBOXES -u SDC_FILE -u SDC_SHIFT \
                   -u FLOW_LEVEL -u HARD_BLOCKS \
               $(MAKE) --no-print-directory LEVEL=age_top LAYOUT_STAGES="$(TOP_STAGES)"

@@ -33,18 +33,22 @@ if {![on_grid $slice_width $grid_x] || ![on_grid $slice_height $grid_y]} {
 # 2,700 times at most heights and up to 3,800 beside the scoreboard, against
 # some 5,500 vertical tracks on M3, M5 and M7. At 35 steps the global route
 # overflowed at the scoreboard and the clk_link paths missed by 120 ps.
-# With the 200.448 um slice the die is 487.30 um wide.
+# A strip of 3 steps (5.184 um) between each link edge and its slices
+# holds the link ports' buffers and hold delays, about 520 of each a slice
+# within the 50 um of its link pins. With the 210.816 um slice the die is
+# 518.40 um wide.
 # Height: the south band of 4 steps (34.56 um), four slice rows and three
 # channels of 1 step (8.64 um, under the 12 um limit). The band holds both
 # scale-out ports with their 2,048-flop receive buffers. With the 120.96 um
-# slice the die is 544.32 um high, an aspect of 0.895.
+# slice the die is 544.32 um high, an aspect of 0.952.
 set spine_width   [expr {50 * $grid_x}]
+set link_strip    [expr {3 * $grid_x}]
 set channel       $grid_y
 set south_band    [expr {4 * $grid_y}]
-set die_width     [expr {2 * $slice_width + $spine_width}]
+set die_width     [expr {2 * ($link_strip + $slice_width) + $spine_width}]
 set die_height    [expr {$south_band + 4 * $slice_height + 3 * $channel}]
-set spine_west    $slice_width
-set spine_east    [expr {$slice_width + $spine_width}]
+set spine_west    [expr {$link_strip + $slice_width}]
+set spine_east    [expr {$spine_west + $spine_width}]
 
 set aspect [expr {$die_width / $die_height}]
 if {$aspect > 1.2 || $aspect < 1 / 1.2} {
@@ -62,9 +66,9 @@ puts [format "floorplan: die %.2f x %.2f um, aspect %.3f" $die_width $die_height
 # Slices
 # ----------------------------------------------------------------------------
 
-# Row k (0 at the north) holds u_slice<k> at the west edge in R0 and
-# u_slice<k+4> at the east edge in MY, so both link edges lie on the die
-# edge and both spine edges face the centre.
+# Row k (0 at the north) holds u_slice<k> beside the west strip in R0 and
+# u_slice<k+4> beside the east strip in MY, so both link edges face the
+# die edge and both spine edges face the centre.
 set slices [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "age_slice"} { continue }
@@ -79,9 +83,9 @@ set row_bottom [dict create]
 for {set row 0} {$row < 4} {incr row} {
     set y [expr {$die_height - ($row + 1) * $slice_height - $row * $channel}]
     dict set row_bottom $row $y
-    place_macro -macro_name u_slice$row -location [list 0 $y] -orientation R0 -exact
+    place_macro -macro_name u_slice$row -location [list $link_strip $y] -orientation R0 -exact
     place_macro -macro_name u_slice[expr {$row + 4}] \
-        -location [list [expr {$die_width - $slice_width}] $y] -orientation MY -exact
+        -location [list [expr {$spine_east}] $y] -orientation MY -exact
 }
 
 # Every slice must land on the grid with its own size, or its pins miss
@@ -107,7 +111,8 @@ set halo_x 1.08
 set halo_y 0.54
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
-# The channels outside the spine stay plain routing, so their rows go.
+# The channels outside the spine stay plain routing, so their rows go. The
+# rows of the link strips stay.
 set removed 0
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -115,6 +120,7 @@ foreach row [$block getRows] {
     set west [ord::dbu_to_microns [$box xMin]]
     set east [ord::dbu_to_microns [$box xMax]]
     if {$low < $south_band || ($west >= $spine_west && $east <= $spine_east)} { continue }
+    if {$east <= $link_strip || $west >= $die_width - $link_strip} { continue }
     odb::dbRow_destroy $row
     incr removed
 }

@@ -16,29 +16,36 @@ set_voltage_domain -power VDD -ground VSS
 # edges, while M7, M8 and M9 run over the whole die. M9 straps are the
 # top's supply pins.
 #
+# M8 and M9 carry no signals, and at about 0.4 ohm a square they set most of
+# the drop between the bumps and the slices, so both run at the densest
+# pitch that keeps every bump over two straps of its rail. Straps stay
+# under the layers' 2 um width limit. M7 keeps the slice's landing points
+# (VSS at 2.592 um and VDD at 7.776 um from a west slice's origin).
+#
 #   layer  width   pitch    use
 #   M5     0.12    5.184    3 x steps, as in the slice
 #   M6     0.288   8.64     one y step
 #   M7     0.544   10.368   6 x steps, also over every slice
-#   M8     1.6     17.28    two y steps
-#   M9     1.6     34.56    20 x steps
+#   M8     1.6     8.64     one y step
+#   M9     1.6     8.64     5 x steps
 define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.184  -offset 0.864
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 4.032 -pitch 8.64   -offset 2.16
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.64  -pitch 10.368 -offset 2.592
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 7.04  -pitch 17.28  -offset 4.32
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 15.68 -pitch 34.56  -offset 8.64
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.64  -pitch 10.368 -offset 7.776
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 2.72  -pitch 8.64   -offset 4.32
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 2.72  -pitch 8.64   -offset 4.32
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
 # The default via arrays above M5 break the deck's cut spacing: V5, V6 and
-# V7 cuts are spread to 78 nm and V8 cuts to 114 nm.
+# V7 cuts are spread to 78 nm and V8 cuts to 114 nm. A 6 x 6 array of V8
+# cuts at each of the 3,800 crossings a rail is ample.
 add_pdn_connect -grid top -layers {M5 M6} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114} -max_rows 6 -max_columns 6
 
 # ----------------------------------------------------------------------------
 # Slices

@@ -25,9 +25,10 @@ proc ports_matching {patterns} {
 # Links (west and east edges)
 # ----------------------------------------------------------------------------
 
-# Each link port lies on its slice's link pin, same layer and shape, so the
-# two join by overlap at the die edge. Slices 0 to 3 give links 0 to 3 on
-# the west edge, and the mirrored slices 4 to 7 links 4 to 7 on the east.
+# Each link port lies on the die edge level with its slice's link pin, on
+# the same layer and track, across the strip that holds its buffer. Slices
+# 0 to 3 give links 0 to 3 on the west edge, and the mirrored slices 4 to 7
+# links 4 to 7 on the east.
 set link_pins 0
 for {set index 0} {$index < 8} {incr index} {
     set slice [$block findInst u_slice$index]
@@ -43,10 +44,11 @@ for {set index 0} {$index < 8} {incr index} {
         set y1 [ord::dbu_to_microns [$box yMin]]
         set x2 [ord::dbu_to_microns [$box xMax]]
         set y2 [ord::dbu_to_microns [$box yMax]]
-        if {$x1 > 0 && $x2 < $die_width} { error "u_slice$index/$pin_name is not on the die edge" }
+        set edge_x [expr {$index < 4 ? 0.0 : $die_width}]
+        if {abs(($index < 4 ? $x1 : $x2) - $edge_x) > 6.0} { error "u_slice$index/$pin_name is not beside its link strip" }
         place_pin -pin_name $port -layer [$layer getName] \
-            -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
-            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+            -location [list $edge_x [expr {($y1 + $y2) / 2}]] \
+            -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
         incr link_pins
     }
 }

@@ -16,19 +16,6 @@ foreach inst [$block getInsts] {
     }] -layer M7 -adjustment 1.0
 }
 
-# A link port lies on its slice's pin at the die edge, with no row between
-# them, so its net is left alone: a repair buffer would land in the spine and
-# turn the stub into a 400 um detour.
-set link_nets {}
-foreach net [$block getNets] {
-    if {[llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} { continue }
-    if {![string match link* [[lindex [$net getBTerms] 0] getName]]} { continue }
-    if {![[[lindex [$net getITerms] 0] getInst] isBlock]} { continue }
-    lappend link_nets [get_nets [$net getName]]
-}
-set_dont_touch $link_nets
-puts "placed: [llength $link_nets] port-to-slice nets kept unbuffered"
-
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -37,6 +24,31 @@ puts "placed: [llength $link_nets] port-to-slice nets kept unbuffered"
 # only sets how tightly each group packs around its guide.
 global_placement -timing_driven -routability_driven -density 0.60
 
+# Ports that meet a slice pin or logic directly get a buffer of their own
+# beside the pin: the link ports' buffers land in the link strips. The other
+# ports already reach a buffer or register from repair.
+proc port_buffers {patterns} {
+    set block [ord::get_db_block]
+    set die_x [ord::dbu_to_microns [[$block getDieArea] xMax]]
+    set count 0
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        set match 0
+        foreach pattern $patterns { if {[string match $pattern $name]} { set match 1 } }
+        set net [$port getNet]
+        if {!$match || $net eq "NULL" || [llength [$net getITerms]] == 0} { continue }
+        set box [$port getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set x [expr {min(max($x, 2.0), $die_x - 3.0)}]
+        set y [expr {max($y, 1.0)}]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+            -buffer_name port_buffer -net_name port_net
+        incr count
+    }
+    puts "placed: $count port buffers"
+}
+port_buffers {link* ahb_* rst_link_n}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

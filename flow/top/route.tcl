@@ -62,6 +62,20 @@ global_connect
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 corner_summary "final global route"
+
+# The fresh routes take other ways than the incremental ones that the
+# rounds repaired (-78 ps after the rounds' -38 in run 019), so one more
+# round repairs on the routes that the detailed router will follow.
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 10
+    repair_timing -hold -hold_margin 6 -setup_margin 0
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
+    estimate_parasitics -global_routing
+    corner_summary "last round"
+}
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/route_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/route_hold.rpt
 

@@ -19,16 +19,19 @@ proc corner_summary {label} {
     }
 }
 
-proc extract {} {
+# The timer takes extracted wires only through a SPEF file.
+proc extract {spef} {
     global platform_dir
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(EXTRACT_TOOL_ARGS)
+    write_spef $spef
+    read_spef $spef
 }
 
 # ----------------------------------------------------------------------------
 # Timing on the extracted routes
 # ----------------------------------------------------------------------------
 
-extract
+extract $report_dir/eco_routed.spef
 corner_summary "routed"
 
 # Cells as routed, with their masters and places, and the pins of each net
@@ -65,6 +68,7 @@ foreach inst [$block getInsts] {
 # Only the cells of failing paths change, and none moves, so that few nets
 # lose their routes.
 global_route -start_incremental
+read_spef $report_dir/eco_routed.spef
 repair_timing -setup -setup_margin 5 -few_cells -skip_cell_moves
 repair_timing -hold -hold_margin 4 -setup_margin 0 -few_cells -skip_cell_moves
 
@@ -118,7 +122,7 @@ foreach blockage $blockages { odb::dbObstruction_destroy $blockage }
 # Report
 # ----------------------------------------------------------------------------
 
-extract
+extract $report_dir/eco_repaired.spef
 corner_summary "after repair"
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/eco_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/eco_hold.rpt

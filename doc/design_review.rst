@@ -299,3 +299,44 @@ that it can cause. The findings are given in the following table.
        stage in the lanes would take, at a cycle of write latency.
      - Slice timing at SS.
 
+
+4. Layout review
+================
+
+Changes to the floorplan and power plan after the first full pass were
+worked through in the same way. The findings are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 26
+     - With the slices on the die edge, each link port joined its slice's
+       pin by overlap. Sign-off found 4,188 ports that meet a slice pin or
+       logic with no buffer, 4,144 link-port nets with no wire to extract,
+       29 slice outputs over the slew limit on the port load, and hold
+       misses of up to 47.6 ps at FF into the slices that no repair could
+       reach (run 018).
+     - high
+     - A strip of 3 grid steps (5.184 um) between each link edge and its
+       slices, with rows, holds a buffer for every link port and the hold
+       delays. The AHB ports and the link reset get a buffer beside their
+       pins as well. The die grows to 518.4 um (aspect 0.952).
+     - Top sign-off electrical, parasitics and slack (run 019).
+   * - 27
+     - The top's drop read 4.25% (VDD) and 4.58% (VSS) against 1.8% (run
+       018). The slices draw 2.7 W/mm2, M8 and M9 have 0.4 ohm a square,
+       and a rail's bumps stood 73 um apart. A denser M8 and M9 mesh alone
+       left the slices' drop unchanged in the layout tool's analysis.
+     - high
+     - M8 and M9 straps of each rail every 8.64 um, and bumps 34.56 um
+       apart with both rails alternating, so that a rail's bumps are
+       48.9 um apart and each pad covers two of its rail's straps (design
+       specification, section 7).
+     - Top sign-off ir (run 019).

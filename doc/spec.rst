@@ -525,15 +525,18 @@ limits in the following table.
 =====================  =============  ======================================
 Interface              Delay          Edge
 =====================  =============  ======================================
-links 0 to 3           330 ps         west, on the slices' outer edges
-links 4 to 7           330 ps         east, on the slices' outer edges
+links 0 to 3           330 ps         west, level with the slices' pins
+links 4 to 7           330 ps         east, level with the slices' pins
 scale-out ports        470 ps         south
 pass-through           425 ps         north in, south out, within the spine
 register port          1.0 ns         south
 =====================  =============  ======================================
 
-Every link pin sits on a slice's outer edge, which lies on the die edge, so
-the top adds only a short wire between the pin and the slice's pin register.
+Every link pin sits on the die edge, level with its slice's pin and on the
+same M4 track. A strip of 5.184 um between the die edge and the slices holds
+a buffer for each link port and the hold delays that the slices' input
+registers need at the fast corner, so the top adds one buffer and about
+5 um of wire between the pin and the slice's pin register.
 
 5.2 Slice budgets
 -----------------
@@ -610,8 +613,13 @@ or a failing test, recorded in the design review. The outlines are:
 
 - slice core and die: 210.816 by 120.96 um (122 by 14 grid steps), with
   the bands of section 6.2 at 11, 40, 19, 40 and 12 grid steps;
-- top die: 508.032 by 544.32 um (aspect 0.933), spine 86.4 um, south band
-  34.56 um, channels 8.64 um.
+- top die: 518.4 by 544.32 um (aspect 0.952), spine 86.4 um, link strips
+  5.184 um, south band 34.56 um, channels 8.64 um.
+
+The top die was frozen at 508.032 um with the slices on the die edge. It
+grew by the two link strips after sign-off found 4,188 ports without a
+buffer and 4,144 link-port nets without wire (run 018, design review row
+26).
 
 The slice outline does not reach 52%. The first full pass routed it at
 45.3% (run 007), and three outlines at or near 52% (114 by 14, 123 by 13
@@ -651,21 +659,23 @@ pins over 46.8 um.
 -------
 
 Slices W0 to W3 (links 0 to 3) stack down the west edge in R0, and E0 to E3
-(links 4 to 7) down the east edge in MY, so that every link edge lies on the
-die edge and every spine edge faces the centre. The top's outline follows
-the slice's, and its sizes are derived in the following table for the trial
-slice outline.
+(links 4 to 7) down the east edge in MY, so that every link edge faces the
+die edge across a link strip and every spine edge faces the centre. The
+top's outline follows the slice's, and its sizes are derived in the
+following table for the frozen slice outline.
 
 ======================================  =========================  =========
 Item                                    Derivation                 um
 ======================================  =========================  =========
 spine width                             50 grid steps              86.40
-die width                               2 x 200.448 + 86.40        487.30
+link strip                              3 grid steps               5.184
+die width                               2 x (5.184 + 210.816) +    518.40
+                                        86.40
 slice channels                          one grid step, at most 12  8.64
 south band                              4 grid steps               34.56
 die height                              34.56 + 4 x 120.96 + 3 x   544.32
                                         8.64
-aspect, width over height               487.30 / 544.32            0.895
+aspect, width over height               518.40 / 544.32            0.952
 ======================================  =========================  =========
 
 Placed nets cross the spine's mid-height 2,200 to 3,000 times: the 1,536
@@ -713,6 +723,22 @@ at the points where the M7 straps land on its M6 pins, given as voltage
 sources. The top's run is fed from a staggered bump pattern on M9, VDD and
 VSS alternating on a regular pitch across the die, and counts each slice
 with its own run's power.
+
+The engine draws about 0.58 W on 0.28 mm2 (2.1 W/mm2, and 2.7 W/mm2 over a
+slice), and M8 and M9 have about 0.4 ohm a square. M8 and M9 carry no
+signals, so both run 1.6 um straps of each rail every 8.64 um, under the
+layers' 2 um width limit. The bumps are 16 um pads 34.56 um apart, VDD and
+VSS alternating along each row and from row to row, so that the bumps of
+one rail are 48.9 um apart. Each bump centre lies midway between a VDD and a
+VSS strap, so that each pad covers two straps of its own rail. The bump
+pitch sets the drop. On the placed top of run 019, with every slice at its
+69 mW and the top's cells at the layout tool's default activity, that tool's
+own drop analysis read 3.8% with the first grid (M8 every 17.28 um, M9
+every 34.56 um, bumps 51.84 um apart), still 3.8% with the dense mesh, and
+1.15% with the dense mesh and bumps 34.56 um apart (15 rows from
+y = 19.44 um; the committed pattern has 16 rows from y = 12.96 um, which
+that analysis did not read). scripts/bump_sources.py writes the pattern into
+the top's sign-off configuration.
 
 8. Test
 =======

@@ -129,3 +129,30 @@ goals, faults and record were not reached. Lines as printed:
 The stale pending rows were removed and the scan-input crossings listed
 as static after the run; neither change is judged yet. Every other
 failure is a row of ``signoff/pending``.
+
+Top sign-off, second whole run
+==============================
+
+The top's whole run was started again on the same layout, with the
+mended crossing entry and pending rows, as the only sign-off on the
+machine at first. It judged 22 checks in 3 h 5 min (3 do not apply):
+
+.. code-block:: text
+
+   PASS: lock size design structure bench coverage equiv rtl gatesim mutants
+         placement power grid corners macros
+   FAIL  crossings   10 of 11  a pending row that no longer fails (removed after)
+   OPEN  lvs          6 of 7   9 shorts
+   OPEN  parasitics   0 of 3   4,144 link-port nets without wire
+   OPEN  electrical  10 of 13  29 slew pins, 4,188 ports without a buffer
+   OPEN  slack       29 of 36  setup -15.0 ps (func SS); hold -47.6 ps (FF)
+   OPEN  drc          3 of 12  191 markers
+   OPEN  ir           0 of 2   VDD 4.25 %, VSS 4.58 %
+
+Structure and the scan-input crossings now pass. The run's own process was
+then stopped by the machine's memory guard (13 GB, with sign-off checks
+of run 019 and flat timing running beside it), before clocks, exceptions,
+constrained, sdc, routing, levels, goals, faults and record. Together with
+the first attempt, every check has been judged on run 018's layout except
+routing, levels, goals, faults and record, and the top has no verdict
+line. A whole run needs the machine to itself.

@@ -176,7 +176,8 @@ Not run on run 019
 The clock check was started with the slack check and had not ended at
 the close of the session; drc, routing and the checks of function,
 logic and the project's own were not run on this layout, and the top has
-no whole run on it. The scan flush has not run on it. The targets script ran on run
+no whole run on it. The scan flush (``make scan-flush``) ran on run 019's final
+netlist with the slice's: all 26 chains flushed. The targets script ran on run
 019's DEF and netlist with the report of the partial run: 6 of 8 passed
 (channels 8.64 um, aspect 1.050:1, no SLVT, IR drop over both levels
 2.462% on VDD and 2.376% on VSS, the pass-through's 3 cycles, and no

@@ -737,8 +737,11 @@ own drop analysis read 3.8% with the first grid (M8 every 17.28 um, M9
 every 34.56 um, bumps 51.84 um apart), still 3.8% with the dense mesh, and
 1.15% with the dense mesh and bumps 34.56 um apart (15 rows from
 y = 19.44 um; the committed pattern has 16 rows from y = 12.96 um, which
-that analysis did not read). scripts/bump_sources.py writes the pattern into
-the top's sign-off configuration.
+that analysis did not read). Sign-off read 1.91% on VDD and 1.80% on VSS
+on the routed top of run 019 with the committed pattern, so the top's
+share of the budget is still missed on VDD, by 0.11%.
+scripts/bump_sources.py writes the pattern into the top's sign-off
+configuration.
 
 8. Test
 =======

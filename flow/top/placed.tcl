@@ -24,6 +24,20 @@ foreach inst [$block getInsts] {
 # only sets how tightly each group packs around its guide.
 global_placement -timing_driven -routability_driven -density 0.60
 
+# The guides have done their work once the cells are placed. The legalizer
+# keeps every cell that is not a guide's own out of a guide, so repair and
+# clock buffers piled up at the guides' edges: the router found more nets
+# than tracks at the middle band's edges and the spine's foot, and the
+# clock leaves of the scale-out receive entries stood up to 40 um from
+# their registers, with edges of up to 127 ps at TT (run 019). Without the
+# guides each new cell lands beside its loads.
+set guides 0
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+    incr guides
+}
+puts "placed: $guides placement guides removed after global placement"
+
 # Ports that meet a slice pin or logic directly get a buffer of their own
 # beside the pin: the link ports' buffers land in the link strips. The other
 # ports already reach a buffer or register from repair.
@@ -44,9 +58,17 @@ proc port_buffers {patterns} {
         set y [expr {max($y, 1.0)}]
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
             -buffer_name port_buffer -net_name port_net
+        # Kept by every later repair: in run 019 repair took out 42 of them
+        # at the AHB ports.
+        set buffer ""
+        foreach iterm [[$port getNet] getITerms] {
+            if {[string match port_buffer* [[$iterm getInst] getName]]} { set buffer [$iterm getInst] }
+        }
+        if {$buffer eq ""} { error "no buffer found at port $name" }
+        $buffer setDoNotTouch 1
         incr count
     }
-    puts "placed: $count port buffers"
+    puts "placed: $count port buffers, each kept from repair"
 }
 port_buffers {link* ahb_* rst_link_n}
 estimate_parasitics -placement

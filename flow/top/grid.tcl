@@ -60,3 +60,38 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# No signal pin on M5 may stand within 0.2 um of an M5 supply strap: the
+# router could not reach such pins (run 020's first detailed route), and
+# the pins stage keeps them clear.
+set block [ord::get_db_block]
+set m5_straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} { continue }
+            lappend m5_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+set clearance [ord::microns_to_dbu 0.2]
+set crowded {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M5"} { continue }
+            foreach strap $m5_straps {
+                lassign $strap x1 y1 x2 y2
+                if {[$box yMax] < $y1 || [$box yMin] > $y2} { continue }
+                if {[$box xMax] + $clearance > $x1 && [$box xMin] - $clearance < $x2} {
+                    lappend crowded [$bterm getName]
+                    break
+                }
+            }
+        }
+    }
+}
+if {[llength $crowded]} {
+    error "grid: [llength $crowded] M5 pins within 0.2 um of an M5 strap: [lrange [lsort -unique $crowded] 0 9]"
+}
+puts "grid: every M5 pin clear of the M5 straps ([llength $m5_straps] strap pieces)"

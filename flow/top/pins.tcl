@@ -114,6 +114,79 @@ if {[llength $unplaced]} { error "ports outside every interface: $unplaced" }
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
+# South and north pins clear of the M5 straps
+# ----------------------------------------------------------------------------
+
+# The grid's M5 supply straps (grid.tcl: a VDD and a VSS strap 0.12 um wide
+# and 0.072 um apart every 5.184 um from x = 0.864 um) reach the south edge
+# across the south band and the north edge across the spine. Pins beside
+# them left the router hemmed in: 348 of the 355 faults of run 020's first
+# detailed route lay at such pins. The placer keeps each bus group in one
+# unbroken stretch, which the straps do not leave, so each group is spread
+# here over the M5 tracks of its stretch that keep 0.25 um clear of every
+# pair, in the order that the placer gave it.
+set strap_first 0.864
+set strap_pitch 5.184
+set strap_pair  0.312
+set strap_clear 0.25
+proc clear_of_straps {x} {
+    global strap_first strap_pitch strap_pair strap_clear
+    set offset [expr {fmod($x - $strap_first + $strap_clear, $strap_pitch)}]
+    if {$offset < 0} { set offset [expr {$offset + $strap_pitch}] }
+    return [expr {$offset > $strap_pair + 2 * $strap_clear}]
+}
+set m5_tracks [lmap x [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_v]] getGridX] {
+    ord::dbu_to_microns $x
+}]
+set track_step [expr {[lindex $m5_tracks 1] - [lindex $m5_tracks 0]}]
+proc spread_pins {edge from to pins} {
+    global block m5_tracks track_step pin_layer_v die_height spine_mid
+    # Tracks clear of the straps and of the clock pin at the spine's
+    # middle, at least two tracks apart
+    set slots {}
+    foreach x $m5_tracks {
+        if {$x < $from || $x > $to || ![clear_of_straps $x]} { continue }
+        if {abs($x - $spine_mid) < 2 * $track_step - 1e-6} { continue }
+        if {[llength $slots] && $x - [lindex $slots end] < 2 * $track_step - 1e-6} { continue }
+        lappend slots $x
+    }
+    # The pins in the order that the placer gave them
+    set placed {}
+    foreach name $pins {
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] $name \
+            [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]] \
+            [ord::dbu_to_microns [expr {[$box yMax] - [$box yMin]}]]]
+    }
+    set placed [lsort -integer -index 0 $placed]
+    set count [llength $placed]
+    if {$count > [llength $slots]} { error "pins: $count pins for [llength $slots] clear tracks on the $edge edge at $from-$to" }
+    set y [expr {$edge eq "bottom" ? 0.0 : $die_height}]
+    set index 0
+    foreach pin $placed {
+        lassign $pin centre name width height
+        set slot [lindex $slots [expr {$count == 1 ? 0 : int(round(double($index) * ([llength $slots] - 1) / ($count - 1)))}]]
+        place_pin -pin_name $name -layer $pin_layer_v -location [list $slot $y] -pin_size [list $width $height] \
+            -force_to_die_boundary
+        incr index
+    }
+    return $count
+}
+set spread 0
+foreach {from to pins} [list \
+    [expr {$spine_west - 110}] [expr {$spine_west - 71}] $so0_in \
+    [expr {$spine_west - 70}]  [expr {$spine_west - 31}] $so0_out \
+    [expr {$spine_west - 30}]  [expr {$spine_west - 2}]  $ahb_pins \
+    [expr {$spine_west + 1}]   [expr {$spine_east - 1}]  [concat $ft_out rst_link_n] \
+    [expr {$spine_east + 2}]   [expr {$spine_east + 30}] $scan_pins \
+    [expr {$spine_east + 31}]  [expr {$spine_east + 70}] $so1_out \
+    [expr {$spine_east + 71}]  [expr {$spine_east + 110}] $so1_in] {
+    incr spread [spread_pins bottom $from $to $pins]
+}
+incr spread [spread_pins top [expr {$spine_west + 1}] [expr {$spine_east - 1}] $ft_in]
+puts "pins: $spread south and north pins spread clear of the M5 straps"
+
+# ----------------------------------------------------------------------------
 # Track check
 # ----------------------------------------------------------------------------
 

@@ -65,12 +65,53 @@ foreach inst [$block getInsts] {
     lappend blockages [odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# Hold buffers from earlier stages, which timed other wires and clock
+# arrivals, stand on paths that now miss setup at the slow corner while
+# their hold at the fast corner has room: run 019's receive pins kept 19 of
+# them and 56 ps of hold to spare at sign-off, and missed setup by 11 ps.
+# Each round takes out the hold buffer nearest the end of each such path
+# whose fast-corner hold slack stays above the margin after losing one
+# buffer's delay; the hold repair below restores any end that then misses.
+proc trim_hold_buffers {hold_keep buffer_fast rounds} {
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set names {}
+        set failing 0
+        foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
+                              -endpoint_path_count 1 -slack_max 0.0] {
+            incr failing
+            set hold_end [lindex [find_timing_paths -path_delay min -corner fast -to [$path_end pin]] 0]
+            if {$hold_end eq ""} { continue }
+            if {[sta::time_sta_ui [$hold_end slack]] - $buffer_fast < $hold_keep} { continue }
+            set last ""
+            foreach pin [[$path_end path] pins] {
+                if {[sta::pin_direction $pin] ne "output"} { continue }
+                set inst [$pin instance]
+                set name [get_full_name $inst]
+                if {[string match hold* $name] && [string match BUF* [get_property $inst ref_name]]} { set last $name }
+            }
+            if {$last ne "" && [lsearch -exact $names $last] < 0} { lappend names $last }
+        }
+        puts "eco: trim round $round, $failing ends miss setup, [llength $names] hold buffers taken out"
+        if {![llength $names]} { break }
+        remove_buffers [get_cells $names]
+        incr total [llength $names]
+    }
+    return $total
+}
+
 # Only the cells of failing paths change, and none moves, so that few nets
-# lose their routes.
+# lose their routes. Hold is repaired with 12 ps in hand: sign-off read the
+# fast corner up to 12 ps worse than this view on run 019 (-2.1 ps at a
+# slice's link_tx_ready, which this stage had left at +4 ps or more).
+# Slews keep 15 % in hand, for the same reason (0.356 ns at sign-off on a
+# pin that this view read at 0.308 ns).
 global_route -start_incremental
 read_spef $report_dir/eco_routed.spef
+trim_hold_buffers 20.0 12.0 8
+repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -few_cells -skip_cell_moves
-repair_timing -hold -hold_margin 4 -setup_margin 0 -few_cells -skip_cell_moves
+repair_timing -hold -hold_margin 12 -setup_margin 0 -few_cells -skip_cell_moves
 
 # Only new and resized cells move in legalisation, so the routes of the
 # others stay valid.

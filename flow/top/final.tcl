@@ -148,11 +148,15 @@ set_propagated_clock [all_clocks]
 # Extraction refuses a layout with shorts. The figures then come from
 # placement estimates, and the summary says so.
 define_process_corner -ext_model_index 0 X
+# The timer takes extracted wires only through a SPEF file.
 set wires "extracted"
 if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
     puts "final: extraction refused: $message"
     estimate_parasitics -placement
     set wires "placement estimate, extraction refused"
+} else {
+    write_spef $report_dir/final.spef
+    read_spef $report_dir/final.spef
 }
 
 set channel [open $report_dir/final_summary.rpt w]

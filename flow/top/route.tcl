@@ -46,7 +46,7 @@ corner_summary "global route"
 for {set round 1} {$round <= 3} {incr round} {
     if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} { break }
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 15
     repair_timing -setup -setup_margin 10
     repair_timing -hold -hold_margin 6 -setup_margin 0
     detailed_placement
@@ -68,7 +68,7 @@ corner_summary "final global route"
 # round repairs on the routes that the detailed router will follow.
 if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 15
     repair_timing -setup -setup_margin 10
     repair_timing -hold -hold_margin 6 -setup_margin 0
     detailed_placement

@@ -113,6 +113,65 @@ repair_design -slew_margin 15
 repair_timing -setup -setup_margin 5 -few_cells -skip_cell_moves
 repair_timing -hold -hold_margin 12 -setup_margin 0 -few_cells -skip_cell_moves
 
+# ----------------------------------------------------------------------------
+# Last sign-off misses
+# ----------------------------------------------------------------------------
+
+# Every input that switches meets a buffer of its own first. Repair took the
+# buffers off three scale-out inputs in run 020 (so0_rx_valid, so0_tx_credit
+# and so1_peer_up); each input whose loads are not one buffer gets one
+# beside its pin, kept from any later repair. A BUFx12f drives the wire
+# from the pin, which a BUFx2 there slowed by up to 60 ps (run 020).
+set port_fixes 0
+set die_x [ord::dbu_to_microns [[$block getDieArea] xMax]]
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+    if {[string match clk_* [$port getName]]} { continue }
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} { continue }
+    if {[llength $loads] == 1} {
+        set master [[[lindex $loads 0] getInst] getMaster]
+        if {[string match BUF* [$master getName]]} { continue }
+    }
+    set box [$port getBBox]
+    set x [expr {min(max([ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]], 2.0), $die_x - 3.0)}]
+    set y [expr {max([ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]], 1.0)}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [$net getName] -location [list $x $y] \
+        -buffer_name port_buffer_eco -net_name port_net_eco
+    set loads [[$port getNet] getITerms]
+    if {[llength $loads] != 1} { error "eco: port [$port getName] still has [llength $loads] loads" }
+    [[lindex $loads 0] getInst] setDoNotTouch 1
+    incr port_fixes
+}
+puts "eco: $port_fixes input ports buffered again"
+
+# Hold at FF that this stage's view does not show. The stage times both
+# corners against one reference register for the port budgets, and
+# sign-off against each corner's own mean arrival, which at FF came up to
+# 25 ps earlier for these pins: sign-off read -8.1 ps of hold at FF and
+# +46 ps of setup at SS on both (run 020), where this view read over
+# +12 ps. One BUFx2 before each pin adds about 16 ps at FF and 35 ps at SS.
+set hold_fixes 0
+foreach pin_name {u_slice0/link_tx_ready u_slice4/link_tx_ready} {
+    lassign [split $pin_name /] inst_name mterm_name
+    set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+    if {$iterm eq "NULL"} { error "eco: no pin $pin_name" }
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x [expr {$x < $die_x / 2 ? $x - 2.0 : $x + 2.0}]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin_name] -location [list $x $y] \
+        -buffer_name hold_eco -net_name hold_net_eco
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match hold_eco* [[$driver getInst] getName]]} {
+        error "eco: no hold buffer before $pin_name"
+    }
+    [$driver getInst] setDoNotTouch 1
+    incr hold_fixes
+}
+puts "eco: $hold_fixes hold buffers before slice pins"
+
 # Only new and resized cells move in legalisation, so the routes of the
 # others stay valid.
 set kept {}

@@ -340,3 +340,52 @@ table.
        48.9 um apart and each pad covers two of its rail's straps (design
        specification, section 7).
      - Top sign-off ir (run 019).
+   * - 28
+     - The legalizer keeps every cell that is not a placement guide's own
+       out of the guide, so repair and clock buffers stood at the guides'
+       edges. The detailed router left 1,379 faults, most where the middle
+       band's and the south band's edges meet the spine ("more nets than
+       tracks"), and the clock leaves of the scale-out receive entries
+       stood up to 40 um from their registers, with edges of up to 127 ps
+       at TT against 60 ps (1,325 clock pins over the limit at sign-off in
+       run 018) and 93 ps of tree skew (run 019).
+     - high
+     - The guides are removed once global placement has placed their
+       cells, so that repair and the tree builder put each new cell beside
+       its loads.
+     - Run 020: tree skew 12.8 ps and largest register clock slew 44.9 ps
+       at SS in the tree builder's report; top sign-off clocks.
+   * - 29
+     - Pins on the south and north edges stood beside the grid's M5 supply
+       straps, where the router could not reach them: 348 of the 355
+       faults of run 020's first detailed route, and AHB data pins shorted
+       to VSS among run 019's LVS shorts.
+     - high
+     - The pins stage spreads each south and north bus group, in order,
+       over the M5 tracks of its stretch that keep 0.25 um clear of every
+       strap pair. The grid stage fails if an M5 pin stands within 0.2 um
+       of an M5 strap (it failed on run 019's pins with 245).
+     - Run 020: no violation left by the detailed router; top sign-off
+       routing and lvs.
+   * - 30
+     - The flow's view read hold up to 12 ps better and slew up to 16% lower
+       than sign-off (run 019), and earlier stages left hold buffers on
+       paths that missed setup at the end: the scale-out receive pins held
+       19 of them with 56 ps of hold to spare and missed setup by 11.3 ps.
+       Timing repair also took out the buffers of 42 AHB ports.
+     - medium
+     - The ECO stage takes out such hold buffers while the fast corner
+       keeps 20 ps of hold, repairs hold to 12 ps and slews to 15% under
+       the limit; the port buffers are dont_touch.
+     - Run 020: top sign-off slack and electrical.
+   * - 31
+     - Sign-off read the west slices' VDD and the east slices' VSS about
+       twice as far down as the other rail (1.91% against 1.03% on run
+       019). The layout tool's own analysis put the worst slice at 1.19%
+       (VSS, east) and showed that the offset of the bump pattern against
+       the slices moves it.
+     - medium
+     - The bump pattern starts 4.32 um further north and east (design
+       specification, section 7). The cause of the split between the
+       rails is not found; the top's share is still missed on VDD.
+     - Top sign-off ir on run 020: VDD 1.85%, VSS 1.74%.

@@ -703,6 +703,18 @@ three clk_ft cycles edge to edge. Each leg is about 181 um long and has
 1.0 ns less 30 ps of uncertainty and 425 ps of outside delay for the first
 and last, which buffered M7 wire meets.
 
+The bands are placement guides for global placement only. The legalizer
+keeps every other cell out of a guide, so repair and clock buffers stood at
+the guides' edges, where the router then found more nets than tracks and
+the scale-out receive entries' clock leaves stood far from their registers
+(design review, row 28). The guides are removed once global placement has
+placed their cells.
+
+The grid's M5 supply straps reach the south edge across the south band and
+the north edge across the spine. The south and north pins keep 0.25 um
+clear of every strap pair, each bus group spread in order over the clear
+M5 tracks of its stretch (design review, row 29).
+
 Signals route on M1 to M6 in the slices and to M7 at the top, and the top's
 M7 signal routing stays in the spine, the channels and the south band.
 Every object in the floorplan, pin and grid scripts is found by query.
@@ -736,10 +748,16 @@ pitch sets the drop. On the placed top of run 019, with every slice at its
 own drop analysis read 3.8% with the first grid (M8 every 17.28 um, M9
 every 34.56 um, bumps 51.84 um apart), still 3.8% with the dense mesh, and
 1.15% with the dense mesh and bumps 34.56 um apart (15 rows from
-y = 19.44 um; the committed pattern has 16 rows from y = 12.96 um, which
-that analysis did not read). Sign-off read 1.91% on VDD and 1.80% on VSS
-on the routed top of run 019 with the committed pattern, so the top's
-share of the budget is still missed on VDD, by 0.11%.
+y = 19.44 um). Sign-off read 1.91% on VDD and 1.80% on VSS on the routed
+top of run 019 with 16 rows from y = 12.96 um and the first bump of a row
+at x = 19.44 um. It reads the west slices' VDD and the east slices' VSS
+about twice as far down as the other rail at each, which the layout
+tool's analysis shows only in part. The pattern now starts 4.32 um
+further north and east (first row at y = 17.28 um, first bump at
+x = 23.76 um), which brought that analysis's worst slice from 1.19% to
+0.93%; sign-off then read 1.85% on VDD and 1.74% on VSS on run 020, so
+the top's share is still missed on VDD, by 0.05% (design review,
+row 31). Over both levels each rail stays under 2.5%.
 scripts/bump_sources.py writes the pattern into the top's sign-off
 configuration.
 

@@ -6,7 +6,14 @@
 
 Bumps stand in rows 34.56 um apart, VDD and VSS alternating every 34.56 um
 along a row, with odd rows moved 17.28 um east, so that the bumps of one
-rail are 48.9 um apart. Each bump is a 16 um pad, so it feeds every M9
+rail are 48.9 um apart. The first row stands at 17.28 um and the first bump
+of a row at 23.76 um. With the pattern 4.32 um further south and west, the
+layout tool's own drop analysis (run 019's grid, each slice at its own
+run's 69 mW) read 0.98% of VDD at the west slices and 1.19% of VSS at the
+east ones, and with this offset 0.85% and 0.93%. Sign-off read 1.91% and
+1.80% with the old offset (run 019) and 1.85% and 1.74% with this one (run
+020, same grid), still over the top's 1.8% on VDD at the west slices.
+Each bump is a 16 um pad, so it feeds every M9
 strap of its rail that lies wholly under it, at three points over 14.4 um
 of the strap. Every bump centre lies midway between a VDD and a VSS strap,
 so each pad covers two straps of its own rail.
@@ -19,8 +26,8 @@ DIE_WIDTH = 518.4
 DIE_HEIGHT = 544.32
 BUMP_PITCH = 34.56
 ROW_PITCH = 34.56
-FIRST_ROW = 12.96
-FIRST_BUMP = 19.44
+FIRST_ROW = 17.28
+FIRST_BUMP = 23.76
 ODD_ROW_SHIFT = 17.28
 PAD_HALF = 8.0
 

@@ -198,3 +198,51 @@ What closure will do next
   T6d, without moving the crossbar leaves.
 - VDD drop 1.91%: the west slices sit 0.1% worse than the east ones under
   the same bumps; the bump columns at the die's west edge.
+
+Whole sign-off run
+==================
+
+The top's whole run, in both modes, ran on run 019's layout in the next
+session with the machine to itself apart from layout trials (run 020),
+from 08:57 to 13:32 (16,485 s; the routing check alone took about 4 h, on
+the router's faults in the spine). Lines as printed, from
+``build/signoff/age_top.log``; the items under each line are shortened:
+
+.. code-block:: text
+
+   PASS  lock, size, structure, design, bench, equiv, coverage, rtl, gatesim,
+         mutants, placement, crossings, grid, parasitics, corners, macros,
+         exceptions, constrained, sdc, power, goals
+   OPEN  electrical  10 of 13  slew 38 pins over 0.32 ns (worst load_slew79203/A
+                               0.356 ns); 42 AHB ports without a buffer
+   OPEN  slack       33 of 36  setup/func/SS -11.3 ps, 16 of 26,389 endpoints;
+                               hold/func/FF and hold/shift/FF -2.1 ps, 2 endpoints
+   OPEN  drc          3 of 12  on 572 of 2,860 windows: M3.S.6 3, M4.S.2 209,
+                               M5.AUX.3 42, M5.S.2 284, M6.S.2 26, M7.S.2 22,
+                               V4.S.1-2-3 43, V5.S.1-2-3 43, V6.S.1-2-3 28
+   OPEN  lvs          6 of 7   288 shorts
+   FAIL  clocks      17 of 22  port_skew clk_link: SS 76.0 ps, TT 66.2 ps (44 of
+                               1,054 port registers each), FF 59.1 ps (12), at most
+                               47.1 ps; slew at TT 91.4 ps, 773 of 10,857 clock
+                               pins over 60 ps (func and shift)
+   OPEN  ir           1 of 2   VDD 1.907 % (13.3 mV) at u_slice0, at most 1.8 %;
+                               VSS passed
+   FAIL  routing      4 of 37  the router's faults: 487 shorts and 32 rules, most
+                               at y 230 to 234 um and 300 to 304 um in the spine
+                               and at the south pins
+   OPEN  levels       0 of 1   the slice's own run says OPEN
+   OPEN  record       0 of 1   no sign-off row for age_top
+   N/A   frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL age_top (not signed off): 21 passed; failed: routing, clocks;
+   open: ir, drc, lvs, slack, electrical, levels, record; not applicable:
+   frozen, antenna, rebuilt, faults
+
+Its figures: power 589.63 mW, setup slack -11.3 ps, hold slack -2.1 ps,
+59,106 timed endpoints, aspect 0.952. The port-skew items at TT and FF,
+and the routing items, had no pending row and failed; the others matched
+their rows. The targets script then ran on this report
+(``build/checks_T7/targets_whole.log``): 7 of 8 passed, with the top's
+clock skew reported at 108.6 ps and its insertion delay at 736.6 ps
+(clk_link, SS), and slice utilization failed at 45.72%.
+
+Run 020 addresses routing, clocks, slack and electrical (see its record).

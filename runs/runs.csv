@@ -18,3 +18,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,c
 017,2026-12-25 22:50,age_top,global route (trials T1 to T3 stopped),-0.0892,-1.008,-0.0603,0,,,e4ba9a1+
 018,2026-12-25 23:39,age_top,final (routed despite timing),-0.0500,-0.209,-0.0173,0,249,8234.6,dcfb5ec+
 019,2026-12-26 06:39,age_top,final (ECO stage; router left faults),-0.0285,-2.287,0.0109,0,2622,9671.6,1729183
+020,2026-12-26 13:35,age_top,final (ECO stage; no router fault),-0.0137,-0.0331,0.0177,0,0,8626.8,253227f

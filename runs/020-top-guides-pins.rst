@@ -4,9 +4,11 @@ Run 020: guides dropped, pins clear of the straps
 
 Run 020 takes the top through the committed stages again after the
 failures that the checks of run 019 found, on the same RTL and the same
-slice (the routed layout of run 007). Trials T8 to T14 ran on run 019's
-floorplan; T14 is the run of the committed stages (``make top-final``
-with ``THREADS=8``), and its figures are the run's.
+slice (the routed layout of run 007). Trials T8 to T18 ran on run 019's
+floorplan. T18 is the run of the committed stages (``make top-final``
+with ``THREADS=8``); T14 is the same but for the ECO stage's last change,
+and the sign-off checks that ran before that change ran on T14. T15
+rebuilt T14 from the floorplan and gave the same DEF at every stage.
 
 Changes
 =======
@@ -46,7 +48,14 @@ T12     T9's placement, guides removed before the   tree, -0.3 / +8.8   tree ske
 T13     guides removed after global placement       ECO, +3.4 / +14.0   tree skew 12.8 ps; 355 faults, 348
                                                     (routed)            of them at pins beside M5 straps
 T14     T13 with the pins clear of the straps       final, -3.3 /       no router fault after the route and
-        (committed stages)                          +15.4               the ECO
+                                                    +15.4               the ECO
+T16     T14's route, ECO with a BUFx2 on bare       ECO, -68.6 /        the BUFx2 at the pins of
+        inputs and before two slice pins            +17.7               so0_tx_credit and so1_peer_up cost
+                                                                        up to 60 ps; dropped
+T16b    as T16 with a BUFx12f on bare inputs        ECO, -13.7 /        kept; T17 (no input buffers) read
+                                                    +17.7               -13.9 ps
+T18     T16b by the committed stages                final, -13.7 /      same DEF as T16b; no router fault
+                                                    +17.7
 ======  ==========================================  ==================  ====================================
 
 On run 019's ECO database the detailed router was also run again as it

@@ -157,13 +157,42 @@ pattern on the same grid. The layout tool's own analysis (each slice at
 69 mW, the same sources) reads the same split between the sides, but
 smaller: 0.85% and 0.94% at worst. Its cause is not found.
 
+Sign-off of T18
+===============
+
+Sign-off's slack and electrical checks on T18, run 020 as the committed
+stages build it (``build/signoff/T18a``), lines as printed:
+
+.. code-block:: text
+
+   FAIL  electrical  11 of 14  slew: 32 pins over 0.32 ns, worst
+                               u_slice3/link_tx_data[111] 0.337 ns; the
+                               port_buffers item passes (its pending row of
+                               run 020 no longer fails)
+   FAIL  slack       36 of 39  every setup and hold item passes; the three
+                               failures are the pending rows of run 019 and
+                               T14 that no longer fail
+
+Worst slack by mode and corner, from the check's own tables, in ps:
+
+=====  =====================================  ==================================
+Mode   Setup (SS, TT, FF)                     Hold (SS, TT, FF)
+=====  =====================================  ==================================
+func   +11.2, +133.3, +200.6 (clock-gate      +38.5, +16.7, +2.3 (FF:
+       enable behind so0_tx_credit)           link0_tx_ready into u_slice0)
+shift  +186.5, +404.1, +527.0                 +38.5, +16.7, +2.3
+=====  =====================================  ==================================
+
+The pending rows of setup, hold and port buffers are removed. The routing
+check ran with them and had not ended at the close of the session.
+
 Not run on run 020
 ==================
 
 The whole run, and with it drc, lvs, clocks, the function and logic
 checks and the project's own scan flush, have not run on run 020. The
-slack, electrical and routing checks on T18 (``build/signoff/T18a``) had
-not ended at the close of the session. Flat timing's shift SS session has
+routing check on T18 (``build/signoff/T18a``) had not ended at the close
+of the session. Flat timing's shift SS session has
 not run on T14, and none on T18.
 
 What closure will do next

@@ -184,15 +184,14 @@ shift  +186.5, +404.1, +527.0                 +38.5, +16.7, +2.3
 =====  =====================================  ==================================
 
 The pending rows of setup, hold and port buffers are removed. The routing
-check ran with them and had not ended at the close of the session.
+check passed in the same run: ``PASS routing 6 of 6 items passed, 3494 s``
+(no marker, open or short).
 
 Not run on run 020
 ==================
 
 The whole run, and with it drc, lvs, clocks, the function and logic
-checks and the project's own scan flush, have not run on run 020. The
-routing check on T18 (``build/signoff/T18a``) had not ended at the close
-of the session. Flat timing's shift SS session has
+checks and the project's own scan flush, have not run on run 020. Flat timing's shift SS session has
 not run on T14, and none on T18.
 
 What closure will do next

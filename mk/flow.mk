@@ -33,6 +33,8 @@ EQUIV_CLOCKS ?= $(EQUIV_CLOCKS_$(LEVEL))
 SYNTH_PARAMS ?=
 SDC_FILE     ?= sdc/$(LEVEL)_func.sdc
 SDC_SHIFT    ?= sdc/$(LEVEL)_shift.sdc
+# Files that the mode constraints source: a stage is redone when they change
+SDC_SOURCED  ?= $(wildcard sdc/$(LEVEL)_ports.sdc)
 VT_FLAVOURS  ?= LVT RVT
 BLOCK_VIEWS  := $(foreach block,$(HARD_BLOCKS),$(wildcard $(BUILD)/$(block)/views/$(block)*))
 
@@ -92,8 +94,8 @@ check-withdrawn: $(MACRO_LEF_LIST) $(MACRO_LIB_LIST)
 
 COMMON_TCL := flow/common/platform.tcl flow/common/stage.tcl flow/common/withdrawn.txt
 
-$(OUT)/synth.sum: $(RTL_FILES) $(RTL_HEADERS) $(SDC_FILE) $(MACRO_LIB_LIST) FORCE
-	$(call stamp,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FILE) $(MACRO_LIB_LIST) \
+$(OUT)/synth.sum: $(RTL_FILES) $(RTL_HEADERS) $(SDC_FILE) $(SDC_SOURCED) $(MACRO_LIB_LIST) FORCE
+	$(call stamp,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FILE) $(SDC_SOURCED) $(MACRO_LIB_LIST) \
 	  tools/synth.tcl $(COMMON_TCL),$(LEVEL) $(SYNTH_PARAMS) $(BLACKBOXES) $(VT_FLAVOURS))
 
 $(OUT)/synth.v: | $(MACRO_LEF_LIST)
@@ -123,7 +125,7 @@ $(foreach stage,cts route eco final report,$(eval $(OUT)/$(stage).odb $(OUT)/$(s
   private export CORNERS := $(REPAIR_CORNERS)))
 
 stage_files = $(STAGE_INPUT_$(1)) $(FLOW_LEVEL)/$(firstword $(subst -, ,$(1))).tcl $(COMMON_TCL) \
-  $(wildcard $(FLOW_LEVEL)/timing.tcl) $(SDC_FILE) $(wildcard $(SDC_SHIFT)) $(wildcard $(FLOW_LEVEL)/*.json) $(MACRO_LEF_LIST) $(MACRO_LIB_LIST) \
+  $(wildcard $(FLOW_LEVEL)/timing.tcl) $(SDC_FILE) $(wildcard $(SDC_SHIFT)) $(SDC_SOURCED) $(wildcard $(FLOW_LEVEL)/*.json) $(MACRO_LEF_LIST) $(MACRO_LIB_LIST) \
   $(BLOCK_VIEWS)
 
 $(foreach stage,$(LAYOUT_STAGES) $(REPORT_STAGES),$(eval \

@@ -38,11 +38,17 @@ set outside [at_mean_arrival clk_link]
 # ----------------------------------------------------------------------------
 
 # The slice's link edge lies on the die edge. The top's 330 ps budget is
-# joined by its port buffer and stub (about 40 ps, BUFx4 into 4 fF), so
-# 370 ps lies outside the slice each way. The top holds 0 ps for hold.
-set_input_delay  {*}$outside -max 370.0 $link_in
+# joined by its port buffer and stub (about 40 ps, BUFx4 into 4 fF) and by
+# 45 ps for OCV on the top's clock path to the slice's clk_link pin: at the
+# top a link port's budget counts from a register's late arrival and the
+# slice's registers capture on the early one, and with the launch taken from
+# a port's budget no reconvergence credit joins the two. That path reads
+# 334.8 ps late and 290.5 ps early at SS (flat timing on runs 021 and 023),
+# and the slice alone sees neither. 415 ps lies outside the slice each way.
+# The top holds 0 ps for hold.
+set_input_delay  {*}$outside -max 415.0 $link_in
 set_input_delay  {*}$outside -min   0.0 $link_in
-set_output_delay {*}$outside -max 370.0 $link_out
+set_output_delay {*}$outside -max 415.0 $link_out
 set_output_delay {*}$outside -min   0.0 $link_out
 
 # ----------------------------------------------------------------------------

@@ -25,8 +25,8 @@ timescale = "1ns/1ps"
 # port budgets, derived from the top (design specification, section 5.2)
 [[timing.port]]
 name      = "link_*"
-input_ns  = [0.0, 0.370]
-output_ns = [0.0, 0.370]
+input_ns  = [0.0, 0.415]
+output_ns = [0.0, 0.415]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 4.0
 

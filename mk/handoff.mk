@@ -11,10 +11,12 @@ HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES   := func shift
 HANDOFF_THREADS ?= 2
 
-# The run record of each level's final layout. The commit is that of the
-# checkout, marked + where tracked files outside the views differ from it.
-HANDOFF_RUN_age_slice ?=
-HANDOFF_RUN_age_top   ?=
+# The run record of each level's final layout: the run whose layout the
+# committed stages rebuild, at the thread count that make signoff uses. The
+# commit is that of the checkout, marked + where tracked files outside the
+# views differ from it.
+HANDOFF_RUN_age_slice ?= 024
+HANDOFF_RUN_age_top   ?= 025
 HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(if   $(shell git status --porcelain --untracked-files=no -- . ':!$(HANDOFF_VIEWS)' 2>/dev/null),+)
 
 # Per level
@@ -24,6 +26,12 @@ HANDOFF_SUPPLY_age_slice := M6
 HANDOFF_SUPPLY_age_top   := M9
 HANDOFF_TITLE_age_slice  := link slice
 HANDOFF_TITLE_age_top    := all-gather engine top level
+# Text views that are committed. The top's Liberty, 16 MB a corner, is
+# built and checked but not committed.
+HANDOFF_KEPT_age_slice   := lef lib sdc
+HANDOFF_KEPT_age_top     := lef sdc
+empty :=
+space := $(empty) $(empty)
 
 # The slice is extracted in each corner's session. The top's wires were
 # extracted by its final stage, as its timing there was read.
@@ -180,7 +188,7 @@ view_banner = printf '%s\n' '$(1) $(view_rule)$(2)' '$(1) $(notdir $@) : $(3)$(2
 handoff_files = $(addprefix $(HANDOFF_OUT)/$(1)/$(1),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
-handoff_text = $(filter %.lef %.lib %.sdc,$(notdir $(call handoff_files,$(1)))) manifest.txt
+handoff_text = $(filter $(addprefix %.,$(HANDOFF_KEPT_$(1))),$(notdir $(call handoff_files,$(1)))) manifest.txt
 handoff_committed = $(addprefix $(HANDOFF_VIEWS)/$(1)/,$(call handoff_text,$(1)))
 
 # The committed views are written in the build folder first, banner and
@@ -203,12 +211,12 @@ $(HANDOFF_OUT)/$(1)/views/$(1)_%.sdc: $(HANDOFF_OUT)/$(1)/$(1)_%.sdc $(HANDOFF_O
 
 # One line a file: where it stays, the run of its layout, the commit of
 # the checkout that wrote it, its size and sum
-$(HANDOFF_OUT)/$(1)/views/manifest.txt: $(filter-out %.lef %.lib %.sdc,$(call handoff_files,$(1))) \
+$(HANDOFF_OUT)/$(1)/views/manifest.txt: $(filter-out $(addprefix %.,$(HANDOFF_KEPT_$(1))),$(call handoff_files,$(1))) \
   $(addprefix $(HANDOFF_OUT)/$(1)/views/,$(filter-out manifest.txt,$(call handoff_text,$(1))))
 	{ $$(call view_banner,#,,hand-off views of the $(HANDOFF_TITLE_$(1)),$(1)); echo; \
 	  printf '%-32s %-9s %-4s %-9s %10s  %s\n' file kept run commit bytes sha256; \
 	  for file in $$^; do \
-	    name=$$$$(basename $$$$file); case $$$$name in *.lef|*.lib|*.sdc) kept=committed ;; *) kept=built ;; esac; \
+	    name=$$$$(basename $$$$file); case $$$$name in $(subst $(space),|,$(addprefix *.,$(HANDOFF_KEPT_$(1))))) kept=committed ;; *) kept=built ;; esac; \
 	    printf '%-32s %-9s %-4s %-9s %10d  %s\n' $$$$name $$$$kept $(HANDOFF_RUN_$(1)) $(HANDOFF_COMMIT) \
 	      $$$$(stat -c %s $$$$file) $$$$(sha256sum $$$$file | cut -c1-16); \
 	  done; } > $$@.new
@@ -225,6 +233,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views,$(level))))
 # Targets
 # ----------------------------------------------------------------------------
 
-handoff-slice: $(call handoff_committed,age_slice) $(HANDOFF_OUT)/age_slice/pins-check.ok
-handoff-top:   $(call handoff_committed,age_top)
+handoff-slice: $(call handoff_committed,age_slice) $(HANDOFF_OUT)/age_slice/pins-check.ok \
+               $(HANDOFF_OUT)/age_slice/lib-check.ok
+handoff-top:   $(call handoff_committed,age_top) $(HANDOFF_OUT)/age_top/lib-check.ok
 handoff:       handoff-slice handoff-top

@@ -7,7 +7,7 @@ SIGNOFF_OUT  ?= $(BUILD)/signoff
 SRAM_MODEL   := rtl/models/fakeram7_64x256.v
 SIM_MODELS    = $(CHECK_OUT)/cells/cells_R.v $(CHECK_OUT)/cells/cells_L.v $(CHECK_OUT)/cells/cells_SL.v
 
-.PHONY: signoff signoff-build signoff-runs own-checks scan-flush scan-flush-all flat-timing \
+.PHONY: release signoff signoff-build signoff-runs own-checks scan-flush scan-flush-all flat-timing \
         targets read-latency sim-cells generated-check
 
 # ----------------------------------------------------------------------------
@@ -133,16 +133,23 @@ targets:
 
 # Every level is built to GDS, the slice first, because the top reads the
 # slice's views and merges its GDS.
+# The layouts repeat exactly at a fixed thread count: the committed runs'
+# layouts were made at 8.
+SIGNOFF_THREADS ?= 8
 signoff-build:
-	$(MAKE) --no-print-directory LEVEL=age_slice gds views
-	$(MAKE) --no-print-directory LEVEL=age_slice top-gds
+	$(MAKE) --no-print-directory LEVEL=age_slice THREADS=$(SIGNOFF_THREADS) gds views
+	$(MAKE) --no-print-directory LEVEL=age_slice THREADS=$(SIGNOFF_THREADS) top-gds
+	$(MAKE) --no-print-directory handoff
+
+# SIGNOFF_FLAGS=--release applies the release bars (make release).
+SIGNOFF_FLAGS ?=
 
 # One sign-off run at a time, since a whole run needs most of the memory.
 # Only SIGNOFF PASS counts here, while the command itself exits 0 on OPEN.
 signoff-runs:
 	@status=0; for level in age_slice age_top; do \
 	  mkdir -p $(SIGNOFF_OUT); \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
 	  verdict=$$(tail -n 1 $(SIGNOFF_OUT)/$$level.log); echo "$$level: $$verdict"; \
 	  test "$$verdict" = "SIGNOFF PASS" || status=1; \
 	done; exit $$status
@@ -168,6 +175,15 @@ own-checks:
 	    passed=$$((passed + 1)); echo "CHECK PASS $$check"; \
 	  else failed=$$((failed + 1)); echo "CHECK FAIL $$check"; fi; \
 	done; echo "own checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The release: the whole build, both levels' sign-off with the release bars
+# and the own checks, from a checkout whose build folder starts empty. The
+# closing lines of both reports are kept in $(SIGNOFF_OUT)/release.txt.
+release:
+	@status=0; $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	{ echo "release of commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo +)"; \
+	  for level in age_slice age_top; do echo "$$level:"; tail -n 3 $(SIGNOFF_OUT)/$$level.log 2>/dev/null \
+	    || echo "no sign-off log"; done; } > $(SIGNOFF_OUT)/release.txt; cat $(SIGNOFF_OUT)/release.txt; exit $$status
 
 signoff:
 	@status=0; \

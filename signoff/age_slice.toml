@@ -327,3 +327,17 @@ sources.VSS = [
     ["M6", 191.520, 87.480], ["M6", 191.520, 91.800], ["M6", 191.520, 96.120], ["M6", 191.520, 100.440],
     ["M6", 191.520, 104.760], ["M6", 191.520, 109.080], ["M6", 191.520, 113.400], ["M6", 191.520, 117.720],
 ]
+
+# hand-off views: the committed ones equal those that make handoff has just
+# built from the final layout
+[[rebuilt]]
+committed = "views/age_slice/*.lef"
+built     = "build/handoff/age_slice/views/*.lef"
+
+[[rebuilt]]
+committed = "views/age_slice/*.lib"
+built     = "build/handoff/age_slice/views/*.lib"
+
+[[rebuilt]]
+committed = "views/age_slice/*.sdc"
+built     = "build/handoff/age_slice/views/*.sdc"

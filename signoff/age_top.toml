@@ -476,3 +476,13 @@ sources.VSS = [
     ["M9", 393.120, 535.680], ["M9", 393.120, 542.880], ["M9", 453.600, 528.480], ["M9", 453.600, 535.680],
     ["M9", 453.600, 542.880], ["M9", 462.240, 528.480], ["M9", 462.240, 535.680], ["M9", 462.240, 542.880],
 ]
+
+# hand-off views: the committed ones equal those that make handoff has just
+# built from the final layout
+[[rebuilt]]
+committed = "views/age_top/*.lef"
+built     = "build/handoff/age_top/views/*.lef"
+
+[[rebuilt]]
+committed = "views/age_top/*.sdc"
+built     = "build/handoff/age_top/views/*.sdc"

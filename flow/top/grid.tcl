@@ -111,9 +111,9 @@ pdngen
 
 # pdngen runs the straps out to the outer edge of the rows' end rails, 9 nm
 # past the die on M9 and 23 nm on M5 (run 023), so the top's M9 supply pins
-# stood outside its outline. Every strap is cut back to the die. The rails
-# and the fill beside them keep their width, since half a rail would be
-# narrower than the layer allows.
+# stood outside its outline. Every strap and supply pin is cut back to the
+# die. The rails and the fill beside them keep their width, since half a
+# rail would be narrower than the layer allows.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set cut_back 0
@@ -135,18 +135,49 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-set beyond 0
+# The M9 supply pins that pdngen drew on those straps are cut back with
+# them, or the router finds ports with no metal under them.
+set pins_cut_back 0
 foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} { continue }
-            if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
-                [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} { incr beyond }
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x1 [expr {max([$box xMin], [$die xMin])}]
+                set y1 [expr {max([$box yMin], [$die yMin])}]
+                set x2 [expr {min([$box xMax], [$die xMax])}]
+                set y2 [expr {min([$box yMax], [$die yMax])}]
+                if {$x1 == [$box xMin] && $y1 == [$box yMin] && $x2 == [$box xMax] && $y2 == [$box yMax]} {
+                    continue
+                }
+                set layer [$box getTechLayer]
+                odb::dbBox_destroy $box
+                odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+                incr pins_cut_back
+            }
         }
     }
 }
-if {$beyond} { error "grid: $beyond straps still run past the die" }
-puts "grid: $cut_back straps cut back to the die"
+proc beyond_die {box die} {
+    expr {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+          [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]}
+}
+set beyond 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} { continue }
+            incr beyond [beyond_die $box $die]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] { incr beyond [beyond_die $box $die] }
+        }
+    }
+}
+if {$beyond} { error "grid: $beyond straps or supply pin shapes still run past the die" }
+puts "grid: $cut_back straps and $pins_cut_back supply pin shapes cut back to the die"
 
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -222,9 +222,11 @@ $(HANDOFF_OUT)/$(1)/views/manifest.txt: $(filter-out $(addprefix %.,$(HANDOFF_KE
 	  done; } > $$@.new
 	mv -f $$@.new $$@
 
-$(HANDOFF_VIEWS)/$(1)/%: $(HANDOFF_OUT)/$(1)/views/%
+# Copied by content, not date: a checkout leaves the committed files newer
+# than any build.
+$(HANDOFF_VIEWS)/$(1)/%: $(HANDOFF_OUT)/$(1)/views/% FORCE
 	@mkdir -p $$(@D)
-	cp -f $$< $$@
+	@cmp -s $$< $$@ || { echo "handoff: $$@ written"; cp -f $$< $$@; }
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_views,$(level))))

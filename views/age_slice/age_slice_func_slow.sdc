@@ -2,7 +2,7 @@
 # age_slice_func_slow.sdc : link slice, functional mode, at SS
 # ============================================================================
 # Written by make handoff (mk/handoff.mk) from sdc/age_slice_func.sdc for the
-# layout of run 021. Do not edit.
+# layout of run 024. Do not edit.
 #
 # The project's budgets count from the mean clock arrival at the block's
 # registers. Here each is given against the clock at its port: an input
@@ -12,7 +12,7 @@
 # extracted wires.
 #
 #   clock      reference register                                             early ps   late ps
-#   clk_link   u_staging_bank.u_ingress_skid.entry[4].value[227]$_DFF_P_/CLK     292.5     342.3
+#   clk_link   u_staging_bank.u_ingress_skid.entry[3].value[234]$_DFF_P_/CLK     274.4     322.2
 
 # Times in ps, capacitance in fF.
 
@@ -78,12 +78,18 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # The slice's link edge lies on the die edge. The top's 330 ps budget is
-# joined by its port buffer and stub (about 40 ps, BUFx4 into 4 fF), so
-# 370 ps lies outside the slice each way. The top holds 0 ps for hold.
-set_input_delay -clock clk_link -max 712.3 $link_in
-set_input_delay -clock clk_link -min 292.5 $link_in
-set_output_delay -clock clk_link -max 27.7 $link_out
-set_output_delay -clock clk_link -min -292.5 $link_out
+# joined by its port buffer and stub (about 40 ps, BUFx4 into 4 fF) and by
+# 45 ps for OCV on the top's clock path to the slice's clk_link pin: at the
+# top a link port's budget counts from a register's late arrival and the
+# slice's registers capture on the early one, and with the launch taken from
+# a port's budget no reconvergence credit joins the two. That path reads
+# 334.8 ps late and 290.5 ps early at SS (flat timing on runs 021 and 023),
+# and the slice alone sees neither. 415 ps lies outside the slice each way.
+# The top holds 0 ps for hold.
+set_input_delay -clock clk_link -max 737.2 $link_in
+set_input_delay -clock clk_link -min 274.4 $link_in
+set_output_delay -clock clk_link -max 92.8 $link_out
+set_output_delay -clock clk_link -min -274.4 $link_out
 
 # ----------------------------------------------------------------------------
 # Crossbar, descriptor queues, scoreboard, configuration, reset and scan (spine edge)
@@ -93,11 +99,11 @@ set_output_delay -clock clk_link -min -292.5 $link_out
 # of up to 110 um across the spine (50 ps) and 30 ps of skew between the
 # two trees, which is the port skew that sign-off allows, 130 ps in all.
 # For hold, a fast launch (20 ps) less that skew leaves -10 ps.
-set_input_delay -clock clk_link -max 472.3 $spine_in
-set_input_delay -clock clk_link -min 282.5 $spine_in
+set_input_delay -clock clk_link -max 452.2 $spine_in
+set_input_delay -clock clk_link -min 264.4 $spine_in
 
 # Outputs: the same wire and skew, and the spine register's setup (25 ps),
 # 105 ps, rounded up to the inputs' 130 ps. For hold, that register's hold
 # time (10 ps) and the skew must be covered inside the slice, -40 ps.
-set_output_delay -clock clk_link -max -212.3 $spine_out
-set_output_delay -clock clk_link -min -332.5 $spine_out
+set_output_delay -clock clk_link -max -192.2 $spine_out
+set_output_delay -clock clk_link -min -314.4 $spine_out

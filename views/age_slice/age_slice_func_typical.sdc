@@ -2,7 +2,7 @@
 # age_slice_func_typical.sdc : link slice, functional mode, at TT
 # ============================================================================
 # Written by make handoff (mk/handoff.mk) from sdc/age_slice_func.sdc for the
-# layout of run 021. Do not edit.
+# layout of run 024. Do not edit.
 #
 # The project's budgets count from the mean clock arrival at the block's
 # registers. Here each is given against the clock at its port: an input
@@ -11,8 +11,8 @@
 # -min. The arrivals were read at TT on the routed layout with its
 # extracted wires.
 #
-#   clock      reference register                                           early ps   late ps
-#   clk_link   u_staging_bank.u_remote_skid.entry[0].value[56]$_DFF_P_/CLK     207.2     241.1
+#   clock      reference register                                            early ps   late ps
+#   clk_link   u_staging_bank.u_remote_skid.entry[0].value[183]$_DFF_P_/CLK     196.9     228.9
 
 # Times in ps, capacitance in fF.
 
@@ -78,12 +78,18 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 
 # The slice's link edge lies on the die edge. The top's 330 ps budget is
-# joined by its port buffer and stub (about 40 ps, BUFx4 into 4 fF), so
-# 370 ps lies outside the slice each way. The top holds 0 ps for hold.
-set_input_delay -clock clk_link -max 611.1 $link_in
-set_input_delay -clock clk_link -min 207.2 $link_in
-set_output_delay -clock clk_link -max 128.9 $link_out
-set_output_delay -clock clk_link -min -207.2 $link_out
+# joined by its port buffer and stub (about 40 ps, BUFx4 into 4 fF) and by
+# 45 ps for OCV on the top's clock path to the slice's clk_link pin: at the
+# top a link port's budget counts from a register's late arrival and the
+# slice's registers capture on the early one, and with the launch taken from
+# a port's budget no reconvergence credit joins the two. That path reads
+# 334.8 ps late and 290.5 ps early at SS (flat timing on runs 021 and 023),
+# and the slice alone sees neither. 415 ps lies outside the slice each way.
+# The top holds 0 ps for hold.
+set_input_delay -clock clk_link -max 643.9 $link_in
+set_input_delay -clock clk_link -min 196.9 $link_in
+set_output_delay -clock clk_link -max 186.1 $link_out
+set_output_delay -clock clk_link -min -196.9 $link_out
 
 # ----------------------------------------------------------------------------
 # Crossbar, descriptor queues, scoreboard, configuration, reset and scan (spine edge)
@@ -93,11 +99,11 @@ set_output_delay -clock clk_link -min -207.2 $link_out
 # of up to 110 um across the spine (50 ps) and 30 ps of skew between the
 # two trees, which is the port skew that sign-off allows, 130 ps in all.
 # For hold, a fast launch (20 ps) less that skew leaves -10 ps.
-set_input_delay -clock clk_link -max 371.1 $spine_in
-set_input_delay -clock clk_link -min 197.2 $spine_in
+set_input_delay -clock clk_link -max 358.9 $spine_in
+set_input_delay -clock clk_link -min 186.9 $spine_in
 
 # Outputs: the same wire and skew, and the spine register's setup (25 ps),
 # 105 ps, rounded up to the inputs' 130 ps. For hold, that register's hold
 # time (10 ps) and the skew must be covered inside the slice, -40 ps.
-set_output_delay -clock clk_link -max -111.1 $spine_out
-set_output_delay -clock clk_link -min -247.2 $spine_out
+set_output_delay -clock clk_link -max -98.9 $spine_out
+set_output_delay -clock clk_link -min -236.9 $spine_out

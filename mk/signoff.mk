@@ -178,10 +178,13 @@ own-checks:
 
 # The release: the whole build, both levels' sign-off with the release bars
 # and the own checks, from a checkout whose build folder starts empty. The
-# closing lines of both reports are kept in $(SIGNOFF_OUT)/release.txt.
+# closing lines of both reports are kept in $(SIGNOFF_OUT)/release.txt. The
+# hand-off rewrites the manifests with the checkout's commit, so they alone
+# may differ from the commit.
 release:
 	@status=0; $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
-	{ echo "release of commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo +)"; \
+	{ echo "release of commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no -- . \
+	    ':!views/*/manifest.txt' | grep -q . && echo +)"; \
 	  for level in age_slice age_top; do echo "$$level:"; tail -n 3 $(SIGNOFF_OUT)/$$level.log 2>/dev/null \
 	    || echo "no sign-off log"; done; } > $(SIGNOFF_OUT)/release.txt; cat $(SIGNOFF_OUT)/release.txt; exit $$status
 

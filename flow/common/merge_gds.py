@@ -64,5 +64,7 @@ for name in sorted(emptied):
 # The output is written under a temporary name, so its format is given.
 save_options = db.SaveLayoutOptions()
 save_options.format = "GDS2"
+# No time stamps, so that a rebuild of the same layout gives the same file
+save_options.gds2_write_timestamps = False
 layout.write(out, save_options)
 print(f"wrote {out}: top {top.name}, {top.child_instances()} instances")

@@ -203,6 +203,59 @@ module age_tb;
   );
 
   // ==========================================================================
+  // Skid buffer occupancy
+  // ==========================================================================
+  // This monitor reads the bank skid counts inside the slices, so it is
+  // compiled only with AGE_SKID_MONITOR defined. The bench that the sign-off
+  // runs, on the RTL and on netlists, must keep to the ports.
+`ifdef AGE_SKID_MONITOR
+  wire [3:0] ingress_skid_count  [RINGS];
+  wire [3:0] crossbar_skid_count [RINGS];
+  wire [3:0] egress_skid_count   [RINGS];
+
+  assign ingress_skid_count[0]  = dut.u_slice0.u_staging_bank.u_ingress_skid.count;
+  assign crossbar_skid_count[0] = dut.u_slice0.u_staging_bank.u_remote_skid.count;
+  assign egress_skid_count[0]   = dut.u_slice0.u_staging_bank.u_egress_skid.count;
+  assign ingress_skid_count[1]  = dut.u_slice1.u_staging_bank.u_ingress_skid.count;
+  assign crossbar_skid_count[1] = dut.u_slice1.u_staging_bank.u_remote_skid.count;
+  assign egress_skid_count[1]   = dut.u_slice1.u_staging_bank.u_egress_skid.count;
+  assign ingress_skid_count[2]  = dut.u_slice2.u_staging_bank.u_ingress_skid.count;
+  assign crossbar_skid_count[2] = dut.u_slice2.u_staging_bank.u_remote_skid.count;
+  assign egress_skid_count[2]   = dut.u_slice2.u_staging_bank.u_egress_skid.count;
+  assign ingress_skid_count[3]  = dut.u_slice3.u_staging_bank.u_ingress_skid.count;
+  assign crossbar_skid_count[3] = dut.u_slice3.u_staging_bank.u_remote_skid.count;
+  assign egress_skid_count[3]   = dut.u_slice3.u_staging_bank.u_egress_skid.count;
+  assign ingress_skid_count[4]  = dut.u_slice4.u_staging_bank.u_ingress_skid.count;
+  assign crossbar_skid_count[4] = dut.u_slice4.u_staging_bank.u_remote_skid.count;
+  assign egress_skid_count[4]   = dut.u_slice4.u_staging_bank.u_egress_skid.count;
+  assign ingress_skid_count[5]  = dut.u_slice5.u_staging_bank.u_ingress_skid.count;
+  assign crossbar_skid_count[5] = dut.u_slice5.u_staging_bank.u_remote_skid.count;
+  assign egress_skid_count[5]   = dut.u_slice5.u_staging_bank.u_egress_skid.count;
+  assign ingress_skid_count[6]  = dut.u_slice6.u_staging_bank.u_ingress_skid.count;
+  assign crossbar_skid_count[6] = dut.u_slice6.u_staging_bank.u_remote_skid.count;
+  assign egress_skid_count[6]   = dut.u_slice6.u_staging_bank.u_egress_skid.count;
+  assign ingress_skid_count[7]  = dut.u_slice7.u_staging_bank.u_ingress_skid.count;
+  assign crossbar_skid_count[7] = dut.u_slice7.u_staging_bank.u_remote_skid.count;
+  assign egress_skid_count[7]   = dut.u_slice7.u_staging_bank.u_egress_skid.count;
+
+  int ingress_skid_peak  = 0;
+  int crossbar_skid_peak = 0;
+  int egress_skid_peak   = 0;
+
+  // Counts are taken only while the link reset is released. The minimum
+  // reset length clears them, and a random start state is no peak.
+  always @(posedge clk_link) begin
+    if (rst_link_n === 1'b1) begin
+      for (int j = 0; j < RINGS; j++) begin
+        if (ingress_skid_count[j] > ingress_skid_peak)   ingress_skid_peak  = ingress_skid_count[j];
+        if (crossbar_skid_count[j] > crossbar_skid_peak) crossbar_skid_peak = crossbar_skid_count[j];
+        if (egress_skid_count[j] > egress_skid_peak)     egress_skid_peak   = egress_skid_count[j];
+      end
+    end
+  end
+`endif
+
+  // ==========================================================================
   // Errors, random numbers and the end of the run
   // ==========================================================================
   int          error_count = 0;
@@ -256,6 +309,10 @@ module age_tb;
   endfunction
 
   task automatic finish_bench();
+`ifdef AGE_SKID_MONITOR
+    $display("SKID PEAK ingress_write %0d crossbar_write %0d egress_read %0d",
+             ingress_skid_peak, crossbar_skid_peak, egress_skid_peak);
+`endif
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin

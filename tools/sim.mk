@@ -50,8 +50,10 @@ endef
 # Four-state simulator
 # ----------------------------------------------------------------------------
 POPPY        = poppy
+# AGE_SKID_MONITOR: the top bench prints its skid buffer peaks (the bench
+# that sign-off runs keeps to the ports and is built without it)
 POPPY_FLAGS  = --timescale 1ns/1ps $(SIM_INCLUDES) --threads 1 --build-threads $(SIM_THREADS) \
-               --cache $(SIM_OUT)/poppy-cache
+               --cache $(SIM_OUT)/poppy-cache -DAGE_SKID_MONITOR
 POPPY_FILES  = $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
 
 .PHONY: bench bench-run bench-depth4 sim-xcheck bench-verilator
@@ -99,7 +101,7 @@ bench-depth4: $(SIM_BENCH_DEPS)
 	@$(POPPY) sim $(POPPY_FLAGS) $(POPPY_FILES) $(SIM_OUT)/depth4/age_depth4.sv --top age_depth4 \
 	  +test=workload +period_ns=$(LINK_PERIOD_NS) > $(SIM_OUT)/depth4/workload.log 2>&1 \
 	  || echo "simulator exit $$?" >> $(SIM_OUT)/depth4/workload.log
-	@sed -n 's/^FIGURE block_cycles /FIGURE depth4_block_cycles /p' $(SIM_OUT)/depth4/workload.log
+	@sed -n 's/^FIGURE block_cycles /FIGURE depth4_block_cycles /p; /^SKID PEAK /p' $(SIM_OUT)/depth4/workload.log
 	@$(call bench_verdict,$(SIM_OUT)/depth4/workload.log,depth4 workload)
 	@tail -n 1 $(SIM_OUT)/depth4/workload.log | grep -qx 'BENCH PASS'
 

@@ -250,13 +250,14 @@ that it can cause. The findings are given in the following table.
      - All runs; the bound is to be revised with any egress change.
    * - 22
      - The crossbar-write skid of the slice loses a beat when three entries
-       wait and a push arrives without a pop. No run reaches that state,
-       since the skid peaks at four entries with one issue a cycle, but it
-       is not proved unreachable.
+       wait and a push arrives without a pop. No top bench run reaches that
+       state (the crossbar-write skid peaks at three entries, section 3.2
+       of the design specification), and it is not proved unreachable.
      - medium
-     - Open. A proof of the skid's occupancy bound, or a run that reaches
-       it, is still to be written.
-     - Slice-level mutant draw (listed in the open sign-off items).
+     - The slice bench's directed ``crossbar_write`` run reaches it (row
+       48). No proof of the occupancy bound is written.
+     - Slice bench ``crossbar_write``; the top bench's ``SKID PEAK``
+       line.
    * - 23
      - The scale-out receive buffer was written straight from the pins,
        and the pins drove the entry clock gates' enables. The entries sit
@@ -682,3 +683,30 @@ again against the requirements. The findings not given in sections 5 and
        timing was run again on the final levels with sign-off's
        parasitics.
      - Flat timing on runs 021 and 023.
+   * - 56
+     - Flat timing missed setup by 9.9 ps at func SS on linkN_tx_ready
+       into the slices' output clock gates (runs 021 and 023), while each
+       level met its own budgets. At the top a link port's budget counts
+       from a register's late arrival and the slice captures on the early
+       one; the launch is a port's budget, so the path the two share gets
+       no reconvergence credit, and the slice alone never sees that OCV.
+     - medium
+     - The slice's link budget carries 45 ps for it, 415 ps in all
+       (design specification, section 5.2), measured from the top's path
+       to the slice pin (334.8 ps late, 290.5 ps early at SS). A stage's
+       stamp now covers the port constraints that the mode files source.
+       Not closed: on runs 024 and 025 the top's hold repair put 102 ps
+       of buffers before each tx_ready pin, since the slice clock lead
+       comes short of the slice's insertion at FF, and flat timing misses
+       by 8.6 ps. A lead matched at SS alone (trial T26) moved the miss to
+       the link outputs (-1.6 ps).
+     - Slice run 024 and top run 025; flat timing on both, and on T26.
+   * - 57
+     - The top's M9 supply pins and straps ran 9 nm past the die's north
+       and south edges, and its M5 straps 23 nm, since pdngen extends
+       straps to the outer edge of the rows' end rails; the hand-off's
+       abstract check failed on 111 shapes.
+     - low
+     - The grid stage cuts every strap and supply pin shape back to the
+       die and fails if one still runs past it.
+     - Top run 025: grid stage, router, abstract check.

@@ -18,10 +18,10 @@ Limavady-AGE design specification. This note gives what the chip integrator
 needs beyond them to place and connect the engine.
 
 Both levels give SIGNOFF PASS in their whole sign-off runs, and flat timing
-across the hierarchy still misses by 9.9 ps (section 10), so the engine is
+across the hierarchy still misses by 8.6 ps (section 10), so the engine is
 not signed off as a whole. The figures below name the run whose layout
-gave them. The slice layout is that of run 021 and the top layout that of
-run 023. Where a figure has not been measured on these layouts, the text says
+gave them. The slice layout is that of run 024 and the top layout that of
+run 025. Where a figure has not been measured on these layouts, the text says
 so.
 
 2. Outline and pins
@@ -147,23 +147,23 @@ Every port budget counts from the mean arrival of its clock at the engine's
 registers, not from the clock pin (section 6). A register outside the engine
 that is clocked at that same moment can use the budget as given, so the
 chip's clock tree must reach each clock pin earlier than the neighbouring
-registers by about the arrival in the following table. The top's figures are
-those of run 023's final stage, which read SS and FF together on extracted
-wires, each the arrival at the registers next to the mean. The slice's row
-gives the same figure for a slice on its own, from its hand-off views
-(section 9), read one corner a session. The top's tree already allows for it.
+registers by about the arrival in the following table. Each figure is the
+arrival at the register next to the mean, read by the hand-off sessions on
+the final layouts with extracted wires, one corner a session (section 9):
+the top's on run 025, the slice's on run 024 for a slice on its own. The
+top's tree already allows for the slice's.
 
-==========  =========  ============  ============  ======================
-Clock       Level      SS, late      FF, early     Source
-==========  =========  ============  ============  ======================
-clk_link    top        682.4 ps      334.1 ps      run 023, final stage
-clk_ft      top        340.4 ps      177.8 ps      run 023, final stage
-clk_fab     top        89.5 ps       39.9 ps       run 023, final stage
-clk_link    slice      342.3 ps      158.4 ps      run 021, hand-off
-==========  =========  ============  ============  ======================
+==========  =========  ============  ============  ============  ============
+Clock       Level      SS, early     SS, late      FF, early     FF, late
+==========  =========  ============  ============  ============  ============
+clk_link    top        566.2 ps      648.3 ps      313.7 ps      357.0 ps
+clk_ft      top        273.1 ps      315.7 ps      166.3 ps      190.6 ps
+clk_fab     top        58.8 ps       70.3 ps       35.9 ps       42.3 ps
+clk_link    slice      274.4 ps      322.2 ps      152.6 ps      176.6 ps
+==========  =========  ============  ============  ============  ============
 
-The top's figures from its own hand-off sessions, one corner at a time, have
-not been read yet.
+The hand-off constraints (section 9.2) carry the same figures in their
+headers, with those of TT.
 
 5. Resets
 =========
@@ -329,6 +329,9 @@ File                             Contents                             Kept
                                  and the supply pins on M9 (top) or
                                  M6 (slice) alone
 ``LEVEL_CORNER.lib``             timing view of the functional mode   committed
+                                                                      (slice),
+                                                                      built
+                                                                      (top)
 ``LEVEL.v``                      final netlist                        built
 ``LEVEL_CORNER.spef``            parasitics of the routed layout      built
 ``LEVEL_MODE_CORNER.sdc``        constraints of the mode at the       committed
@@ -342,10 +345,15 @@ The corners are ``slow`` (SS, 0.63 V, 100 C), ``typical`` (TT, 0.70 V, 25 C)
 and ``fast`` (FF, 0.77 V, 0 C), and the modes ``func`` and ``shift``. The
 committed views stand in ``views/age_slice/`` and ``views/age_top/``, each
 with a banner that names the rule that writes it. Netlists stay in the build
-folder, since the repository holds no netlists. The extraction rules have one
-model, so a level's three SPEF files carry the same parasitics, to within
-the extractor's rounding. The top's SPEF
-is the extraction of its final stage.
+folder, since the repository holds no netlists, and so does the top's
+timing view, about 16 MB a corner. The extraction rules have one model, so a
+level's three SPEF files carry the same parasitics, to within the
+extractor's rounding. The top's SPEF is the extraction of its final stage.
+Both sign-off configurations compare the committed LEF, constraints and
+(slice) Liberty with the ones just built (``[[rebuilt]]``), so a sign-off
+run fails when a committed view no longer matches the layout. A manifest
+names the commit of the checkout that wrote it, so a rebuild at a later
+commit rewrites the manifests alone.
 
 9.2 Constraints
 ---------------
@@ -357,7 +365,8 @@ name no path of the build machine. Each budget is written as a number
 against the clock at its port, the budget plus that register's arrival for an
 input and less it for an output, late for the maximum and early for the
 minimum. The header of each file names the register and gives its arrivals.
-For the slice at SS, the 370 ps link input budget thus stands at 712.3 ps.
+For the slice at SS, the 415 ps link input budget thus stands at 737.2 ps
+(run 024).
 
 9.3 Checks
 ----------
@@ -394,65 +403,64 @@ pins       every slice pin that the top's DEF wires        a slice pin moved by 
 9.4 What was built
 ------------------
 
-The following table gives the state of the views on the layouts of runs 021
-and 023.
+The following table gives the state of the views on the final layouts,
+slice run 024 and top run 025, as ``make handoff`` built and checked them.
+A clean checkout of commit 7e04335 rebuilt both layouts and every view with
+``make signoff-build`` in 18.5 minutes, the same DEF, netlist, abstract,
+Liberty and constraints byte for byte.
 
 =====================  ===============================  ===================================
-View                   Slice, run 021                   Top, run 023
+View                   Slice, run 024                   Top, run 025
 =====================  ===============================  ===================================
 GDS, netlist           built                            built
-abstract               built, check passed              built, check failed (section 10)
-timing views, SPEF     built at SS, TT and FF, check    not run
-                       passed
-constraints            built for both modes at every    not run, the writer tried on the
-                       corner, check passed             top's constraints only
+abstract               built, check passed              built, check passed (6,352 signal
+                       (1,095 signal pins)              pins, supply on M9)
+timing views, SPEF     built at SS, TT and FF, check    built at SS, TT and FF, check
+                       passed                           passed; Liberty not committed
+constraints            both modes at every corner,      both modes at every corner, check
+                       check passed                     passed against the slice's SS view
 slice pins in the top  check passed, 8,736 wired pins   not applicable
                        and 24 unread outputs
 =====================  ===============================  ===================================
 
-The top's timing sessions load the whole top with its parasitics and were
-not run, so its Liberty, SPEF and constraint files have not been built. The
-constraint writer resolved both of the top's modes with arrivals typed in
-for the test, and the result read cleanly against the top's netlist, but
-those files are not committed. The 24 unread outputs are the
-slices' ``sb_stage_shard`` pins, which the scoreboard does not use.
+The 24 unread outputs are the slices' ``sb_stage_shard`` pins, which the
+scoreboard does not use. The slowest clock-to-output arcs are 714.1, 504.3
+and 384.9 ps at SS, TT and FF for the slice and 1,704.6, 1,211.3 and
+932.5 ps for the top, each view written with its corner alone.
 
 10. Known limits
 ================
 
 - Both levels give SIGNOFF PASS in their whole sign-off runs (slice on
-  run 021, top on run 023), but flat timing across the hierarchy misses
-  setup at func SS by 9.9 ps on the link_tx_ready paths into the slices'
-  output clock gates, so the engine as a whole is not signed off.
-- On run 023 every M9 strap of the top ends 9 nm beyond the die at the
-  north and south edges (from y = -0.009 to 544.329 um), and so does every
-  supply pin of its abstract. The abstract check reports the 111 straps,
-  and the top's views are not committed until the grid ends its straps on
-  the outline.
+  run 024, top on run 025), but flat timing across the hierarchy misses
+  setup at func SS by 8.6 ps on link4_tx_ready into u_slice4's data clock
+  gate, so the engine as a whole is not signed off. Every other path of
+  every mode and corner meets setup and hold flat.
 - The timing views cover the functional mode only. The shift mode has
   constraints but no timing view.
+- The top's Liberty views are built by ``make handoff`` and not committed.
 - The staging SRAMs are estimates (section 8), and the GDS holds them as
   empty cells.
 - The budgets assume that the chip's tree allows for the engine's clock
   arrival (section 4), and the scale-out channel is bounded by the credit
   loop (section 6.3).
-- IR drop, flat timing and the top's whole sign-off have not been run on the
-  layouts of runs 021 and 023.
+- Release 1.0 has not been made; the slice's release bars fail on its
+  mutant draw (80% against 85%), a test weakness, not a design change.
 
 11. Open items
 ==============
 
 The following table gives the rows of the sign-off's pending list, each
-with its figure. Both come from run 019 and have not been measured again.
+with its figure.
 
 =================  =============================================================
 Item               Figure
 =================  =============================================================
-flat timing, hold  flat hold into the slices on the routed, extracted levels of
-                   run 019 was -4.6 ps at func FF and -1.3 ps at shift FF, and
-                   hold was met at SS in both modes (run 018 gave -76.7 ps at
-                   func FF)
-flat timing,       flat setup at func SS was -16.2 ps (run 019), from the
-setup              scale-out receive pins into their input registers, as at
-                   sign-off; into the slices +15.1 ps and out of them +12.7 ps
+flat timing,       flat setup at func SS was -8.6 ps on runs 024 and 025, on
+setup              link4_tx_ready into u_slice4's data clock gate, behind
+                   102 ps of the top's hold buffers; met at func FF, shift
+                   SS and shift FF, and hold met everywhere. The slice clock
+                   lead comes short of the slice's insertion at FF, which
+                   calls for those buffers; a lead that tracks the insertion
+                   at both corners is the next fix.
 =================  =============================================================

@@ -335,16 +335,24 @@ buffer empties, so a slip is never permanent.
 The crossbar write has no back-pressure towards the port. Once 3 of its
 entries wait, it goes ahead of the ingress write and the egress read from
 the next cycle, below the crossbar read only, until it drains. The skid
-depths and the largest occupancy that the workload run reports are given in
-the following table.
+depths and the largest occupancy that the bench reports (the ``SKID PEAK``
+line of the top bench, over all eight slices, with ``AGE_SKID_MONITOR``
+defined as the project's own runs define it) are given in the following
+table. The workload gives the same peaks at 8 and at 4 descriptor entries.
 
-==============  =====  ==============
-Stream          Depth  Workload peak
-==============  =====  ==============
-ingress write   5      3
-crossbar write  5      4
-egress read     4      4
-==============  =====  ==============
+==============  =====  ==============  ==============================
+Stream          Depth  Workload peak   Largest in any bench run
+==============  =====  ==============  ==============================
+ingress write   5      2               3 (registers)
+crossbar write  5      3               3
+egress read     4      3               4 (random seeds 2 and 3,
+                                       backpressure, registers)
+==============  =====  ==============  ==============================
+
+No bench run fills the ingress write or crossbar write skid: their entries
+4 and 5 are never used, so their full state is reached only by the slice
+bench's directed ``crossbar_write`` run (design review, row 48). The earlier
+table gave 3, 4 and 4 without a run that printed them.
 
 A full egress skid buffer only holds back the next egress read, and the
 workload still meets its rate. Because a waiting beat can be passed by the
@@ -552,7 +560,8 @@ derived in the following table.
 ======================  ============================================  =======
 Budget                  Derivation                                    Value
 ======================  ============================================  =======
-link, in and out, max   top budget 330 ps, port buffer and stub 40    370 ps
+link, in and out, max   top budget 330 ps, port buffer and stub 40,   415 ps
+                        OCV on the top's clock path to the slice 45
 link, in and out, min   held at the top                               0 ps
 spine inputs, max       spine t_cq 47, 110 um of repeated wire 50,    130 ps
                         skew 30
@@ -564,11 +573,29 @@ spine outputs, min      hold 10 and skew 30, covered inside           -40 ps
 
 The skew of 30 ps is the port skew that sign-off allows. A budget that
 counted only the wire would miss hold at the slice's inputs by about the
-insertion delay. ``link_tx_ready`` has no pin register (section 3.2), so its
-path to the output register's clock gate and the egress buffer's pointers
-must fit in 941.2 ps less the 370 ps budget and 28 ps of uncertainty, about
-540 ps less the gate's setup. The flat timing checks both directions at SS
-and FF.
+insertion delay.
+
+The link budget carries an allowance for OCV on the top's clock path to the
+slice's ``clk_link`` pin. At the top a link port's budget counts from a
+register's late clock arrival, and the slice's registers capture on their
+early arrival; since the launch is a port's budget and not a register of
+the same tree, the timer gives no reconvergence credit for the path that the
+two share. That path reads 334.8 ps late and 290.5 ps early at SS (flat
+timing on runs 021 and 023), 44.3 ps apart, which the slice alone never
+sees. With the 370 ps budget of runs 021 to 023 the slice met its own budget
+by 34.1 ps and flat timing missed by 9.9 ps on ``linkN_tx_ready``; the
+allowance is 45 ps. The spine budgets need none, since both ends there are
+registers of one tree. On runs 024 and 025 the allowance was taken up at
+the top: the slice clock lead (section 4.1) comes short of the slice's
+insertion at FF, so the top's hold repair puts 102 ps of buffers before
+each ``link_tx_ready`` pin, and flat timing still misses by 8.6 ps. The lead
+has to track the slice's insertion at SS and FF alike (the record of runs
+024 and 025).
+
+``link_tx_ready`` has no pin register (section 3.2), so its path to the
+output register's clock gate and the egress buffer's pointers must fit in
+941.2 ps less the 415 ps budget and 28 ps of uncertainty, about 500 ps less
+the gate's setup. The flat timing checks both directions at SS and FF.
 
 6. Floorplan
 ============

@@ -475,10 +475,11 @@ module age_slice_tb;
   // shard, which is then staged as early as a shard that met no read. A
   // block with no read gives that latency, then every offset of the read
   // is tried with the pause on bank 1 and on bank 7.
-  task automatic run_ingress_block(int tag, int pause_bank, int offset, bit reads);
+  task automatic run_ingress_block(int tag, int pause_bank, int offset, bit reads, int pause_beat = -1);
     int waited;
     int read_index;
     int bank;
+    int position;
     ingress_block  = tag;
     ingress_beat   = 0;
     ingress_total  = 8 * SHARD_BEATS;
@@ -491,6 +492,15 @@ module age_slice_tb;
     while (ingress_beat < ingress_total) begin
       bank = (ingress_beat + offset) % 8;
       xb_rd_req  = reads && (bank != pause_bank);
+      // A read that pauses at beat pause_beat + shard of each shard walks
+      // one bank behind until two beats into the next shard, so that it
+      // never meets the last beat of the shard before.
+      if (pause_beat >= 0) begin
+        position   = ingress_beat % SHARD_BEATS;
+        bank       = (ingress_beat + offset + (((position > pause_beat + ingress_beat / SHARD_BEATS)
+                                               || (position < 2)) ? 7 : 0)) % 8;
+        xb_rd_req  = reads && (position != pause_beat + ingress_beat / SHARD_BEATS);
+      end
       xb_rd_seg  = 4'd14;
       xb_rd_beat = 5'(bank + 8 * (read_index % 4));
       read_index++;
@@ -539,6 +549,78 @@ module age_slice_tb;
     end
   endtask
 
+  // A read that walks the banks in step with the ingress write keeps one
+  // write beat waiting. If the read then pauses for a cycle and walks on a
+  // bank behind, the waiting beat leaves with the next one at the pause,
+  // so the shard is staged as early as one that met no read. The offset
+  // that is in step is found first, then each shard of a block pauses at
+  // another beat, which tries every bank of the waiting beat.
+  task automatic test_read_pause();
+    int unhindered;
+    int in_step;
+    write_shard(1'b0, 0);
+    step(4);
+    cfg_rx_enable = 1'b1;
+    step(4);
+
+    run_ingress_block(0, 0, 0, 1'b0);
+    unhindered = stage_latency_max;
+
+    // pause bank 8: a read in every cycle
+    in_step = -1;
+    for (int offset = 0; offset < 8; offset++) begin
+      run_ingress_block(1 + offset, 8, offset, 1'b1);
+      if (stage_latency_max > unhindered + 1) begin
+        fail($sformatf("read offset %0d: staged up to %0d cycles after the last beat, more than one beat late",
+                       offset, stage_latency_max));
+      end else if (stage_latency_max == unhindered + 1) begin
+        in_step = offset;
+      end
+    end
+    if (in_step < 0) fail("no read offset held an ingress beat back");
+
+    run_ingress_block(10, 8, in_step, 1'b1, 8);
+    if ((stage_latency_min != unhindered) || (stage_latency_max != unhindered)) begin
+      fail($sformatf("read in step with a pause: staged %0d to %0d cycles after the last beat, expected %0d",
+                     stage_latency_min, stage_latency_max, unhindered));
+    end
+  endtask
+
+  // A one-cycle flush in each cycle around the write of a shard's last
+  // beat, after which the next block is staged shard by shard as usual.
+  // The top holds cfg_flush for four cycles, but the slice's port sets no
+  // minimum length, so the shortest flush is tried here.
+  task automatic test_flush_pulse();
+    write_shard(1'b0, 0);
+    step(4);
+    cfg_rx_enable = 1'b1;
+    step(4);
+
+    for (int delay = 0; delay < 8; delay++) begin
+      int waited;
+      ingress_block  = 20 + delay;
+      ingress_beat   = 0;
+      ingress_total  = SHARD_BEATS;
+      staged_shard   = 0;
+      last_beat_cycle.delete();
+      push_intra(20 + delay);
+      ingress_on = 1'b1;
+      waited = 0;
+      while ((ingress_beat < ingress_total) && (waited < WAIT_LIMIT)) begin
+        step();
+        waited++;
+      end
+      ingress_on = 1'b0;
+      step(delay);
+      cfg_flush = 1'b1;
+      step();
+      cfg_flush = 1'b0;
+      step(16);
+      for (int s = 0; s < 14; s++) written[s] = 1'b0;
+      run_ingress_block(30 + delay, 0, 0, 1'b0);
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("test %s", test_name);
@@ -548,6 +630,8 @@ module age_slice_tb;
       "crossbar_write": test_crossbar_write();
       "flush_free":     test_flush_free();
       "ingress_pairs":  test_ingress_pairs();
+      "read_pause":     test_read_pause();
+      "flush_pulse":    test_flush_pulse();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     $display("crossbar reads checked: %0d", reads_checked);

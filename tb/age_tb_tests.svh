@@ -856,6 +856,24 @@
       begin_operation(c);
       finish_operation(80000);
     end
+
+    // Slice 0 sends every block on port 0 while the other slices share
+    // port 1, so its banks serve a send read, the link write and read and
+    // a crossbar write together. A read that walks in step with the link
+    // write then holds the crossbar write behind both, and at times its
+    // skid takes a fourth beat while none leaves.
+    c = small_config(8, 16, 3);
+    c.period_log2 = 2'd0;
+    c.port_map    = 8'hFE;
+    ingress_valid_percent = random_range(draws, 85, 100);
+    egress_ready_percent  = random_range(draws, 85, 100);
+    peer_rx_drain_percent = random_range(draws, 85, 100);
+    peer_tx_percent       = random_range(draws, 85, 100);
+    peer_tx_interval      = 0;
+    $display("crowded slice 0: link valid %0d%%, egress ready %0d%%, peer drain %0d%%, peer send %0d%%",
+             ingress_valid_percent, egress_ready_percent, peer_rx_drain_percent, peer_tx_percent);
+    begin_operation(c);
+    finish_operation(80000);
   endtask
 
   // ==========================================================================

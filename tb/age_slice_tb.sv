@@ -621,6 +621,41 @@ module age_slice_tb;
     end
   endtask
 
+  // A flush drops crossbar-write beats that wait behind reads, and the
+  // write then counts as empty again: with fewer than three beats waiting
+  // it yields to the ingress write. A write at full rate that starts at
+  // each offset around a shard's end, in one of them in step with the
+  // ingress, leaves every shard staged as early as one that met no write.
+  task automatic test_flush_priority();
+    int unhindered;
+    write_shard(1'b1, 0);
+    write_shard(1'b0, 1, 28, 4, 4, 15, SHARD_BEATS, 0);
+    flush_slice();
+    expect_free(1, 1, "flush with a crossbar write held up");
+    written[14] = 1'b0;
+    written[15] = 1'b0;
+    cfg_rx_enable = 1'b1;
+    step(4);
+
+    run_ingress_block(0, 0, 0, 1'b0);
+    unhindered = stage_latency_max;
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        run_ingress_block(1 + offset, 0, 0, 1'b0);
+        begin
+          step(SHARD_BEATS + 20 + offset);
+          write_shard(1'b0, 10 + offset);
+        end
+      join
+      if ((stage_latency_min != unhindered) || (stage_latency_max != unhindered)) begin
+        fail($sformatf("crossbar write from ingress beat %0d: staged %0d to %0d cycles after the last beat, expected %0d",
+                       SHARD_BEATS + 20 + offset, stage_latency_min, stage_latency_max, unhindered));
+      end
+      forward(1'b0);
+    end
+    expect_free(8, 0, "forwards of the crossbar writes after the flush");
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("test %s", test_name);
@@ -632,6 +667,7 @@ module age_slice_tb;
       "ingress_pairs":  test_ingress_pairs();
       "read_pause":     test_read_pause();
       "flush_pulse":    test_flush_pulse();
+      "flush_priority": test_flush_priority();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     $display("crossbar reads checked: %0d", reads_checked);

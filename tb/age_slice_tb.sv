@@ -621,19 +621,53 @@ module age_slice_tb;
     end
   endtask
 
-  // A flush drops crossbar-write beats that wait behind reads, and the
-  // write then counts as empty again: with fewer than three beats waiting
-  // it yields to the ingress write. A write at full rate that starts at
-  // each offset around a shard's end, in one of them in step with the
-  // ingress, leaves every shard staged as early as one that met no write.
+  // A flush drops crossbar-write beats that wait behind reads, so the cut
+  // shard is never staged, and the write then counts as empty again: with
+  // fewer than three beats waiting it yields to the ingress write. A write
+  // at full rate that starts at each offset around a shard's end, in one
+  // of them in step with the ingress, leaves every shard staged as early
+  // as one that met no write.
   task automatic test_flush_priority();
     int unhindered;
+    int waited;
     write_shard(1'b1, 0);
-    write_shard(1'b0, 1, 28, 4, 4, 15, SHARD_BEATS, 0);
-    flush_slice();
+
+    // The last four beats wait behind reads of bank 4 that last as long as
+    // the flush, so they would still be in the skid after it.
+    for (int cycle_index = 0; cycle_index < SHARD_BEATS + 12; cycle_index++) begin
+      xb_wr_valid = (cycle_index < SHARD_BEATS);
+      xb_wr_last  = (cycle_index == SHARD_BEATS - 1);
+      xb_wr_port  = 1'b0;
+      xb_wr_data  = pattern(1, cycle_index % SHARD_BEATS);
+      xb_rd_req   = (cycle_index >= 28) && (cycle_index < SHARD_BEATS + 6);
+      xb_rd_seg   = 4'd15;
+      xb_rd_beat  = 5'(4 + 8 * (cycle_index % 4));
+      cfg_flush   = (cycle_index >= SHARD_BEATS + 2) && (cycle_index < SHARD_BEATS + 6);
+      step();
+    end
+    xb_wr_valid = 1'b0;
+    xb_wr_last  = 1'b0;
+    xb_rd_req   = 1'b0;
+    step(8);
     expect_free(1, 1, "flush with a crossbar write held up");
     written[14] = 1'b0;
     written[15] = 1'b0;
+
+    // the cut shard is never staged, so a descriptor waits for the next
+    push_inter(1'b0, 0);
+    step(100);
+    write_shard(1'b0, 2);
+    egress_segment.push_back(14);
+    waited = 0;
+    while ((egress_segment.size() != 0) && (waited < WAIT_LIMIT)) begin
+      step();
+      waited++;
+    end
+    if (egress_segment.size() != 0) fail("the shard after the flush was never forwarded");
+    step(8);
+    written[14] = 1'b0;
+    expect_free(1, 0, "forward of the shard after the flush");
+
     cfg_rx_enable = 1'b1;
     step(4);
 

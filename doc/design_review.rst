@@ -575,7 +575,9 @@ tests. The findings are given in the following table.
      - Directed slice-bench runs reach each case: the draw is 27 of 30.
        Of the three left, one changes only timing (a beat waits a cycle)
        and two need a state that the bank map or the 4-cycle flush of
-       the interface specification, section 7.7, rules out.
+       the interface specification, section 7.7, rules out. (Corrected by
+       row 60: the flush state is reachable at the slice's pins with a
+       one-cycle flush.)
      - Slice bench ``crossbar_write``, ``flush_free``,
        ``ingress_pairs``; sign-off mutants of the slice.
 
@@ -710,3 +712,49 @@ again against the requirements. The findings not given in sections 5 and
      - The grid stage cuts every strap and supply pin shape back to the
        die and fails if one still runs past it.
      - Top run 025: grid stage, router, abstract check.
+   * - 58
+     - A release run counts the mutants that the slice's design bench
+       catches alone, and that bench is the top bench seen through
+       u_slice0. Of the release draw, 12 needs a state that the skids rule
+       out, 17 and 29 are hidden by the top's 4-cycle flush and token
+       restore, and 11 and 23 move staging by a cycle that the top cannot
+       tell from its normal spread: at most 25 of 30 (83%) against 85%.
+       The slice's own bench, which catches four of them, counts only
+       outside a release.
+     - high
+     - Open: a self-checking bench of the slice at its own pins, made the
+       slice's design bench.
+     - Slice mutants "by the design's own bench alone" (a trial of the
+       release on commit 7e04335: 24 of 30).
+   * - 59
+     - No top bench run reached the crossbar write skid's fourth entry,
+       so mutants in its load (2 and 95 of the draw) survived the top
+       bench.
+     - medium
+     - Each random run ends with a crowded operation on slice 0, alone
+       on its scale-out port with link traffic and crossbar writes at
+       once. The catch rests on about one fourth-entry push an operation,
+       seen in random seeds 1 and 2.
+     - Top ``random`` runs; slice mutants 2 and 95.
+   * - 60
+     - The paired-ingress mutants (11 and 23 of the draw), the end-pulse
+       flush mutant (17) and the skid count at a flush (91) survived every
+       slice run; row 48 took 17 to need a state that the 4-cycle flush
+       rules out, but a one-cycle flush at the slice's pins reaches it.
+     - low
+     - Slice bench runs ``read_pause`` (a read in step with the ingress
+       that pauses once a shard, each shard staged with the no-read
+       latency), ``flush_pulse`` (a one-cycle flush around a shard's last
+       beat) and ``flush_priority`` (the crossbar write's priority after a
+       flush). The slice's draw outside a release is 29 of 30 and 18 of 20
+       of control.
+     - Those runs; slice mutants.
+   * - 61
+     - The scoreboard report fields ``sb_stage_tag``, ``sb_stage_shard``
+       and ``sb_stage_seg`` follow the report queue between pulses, and
+       the interface specification does not say whether they hold there
+       (control mutant 103 survives).
+     - low
+     - Open: state the fields' value between pulses in the interface
+       specification, then check it in the slice bench.
+     - None yet.

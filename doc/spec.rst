@@ -343,16 +343,19 @@ table. The workload gives the same peaks at 8 and at 4 descriptor entries.
 ==============  =====  ==============  ==============================
 Stream          Depth  Workload peak   Largest in any bench run
 ==============  =====  ==============  ==============================
-ingress write   5      2               3 (registers)
-crossbar write  5      3               3
-egress read     4      3               4 (random seeds 2 and 3,
+ingress write   5      2               5 (random seed 2)
+crossbar write  5      3               4 (random seeds 1 and 2)
+egress read     4      3               4 (random seeds 1 to 3,
                                        backpressure, registers)
 ==============  =====  ==============  ==============================
 
-No bench run fills the ingress write or crossbar write skid: their entries
-4 and 5 are never used, so their full state is reached only by the slice
-bench's directed ``crossbar_write`` run (design review, row 48). The earlier
-table gave 3, 4 and 4 without a run that printed them.
+The random runs end with a crowded operation on slice 0, alone on its
+scale-out port with link traffic and crossbar writes at once, which fills
+the ingress write skid and takes the crossbar write skid to four entries.
+No run uses the crossbar write skid's fifth entry; the slice bench's
+directed ``crossbar_write`` run pushes a beat with three waiting (design
+review, row 48). The earlier table gave 3, 4 and 4 without a run that
+printed them.
 
 A full egress skid buffer only holds back the next egress read, and the
 workload still meets its rate. Because a waiting beat can be passed by the

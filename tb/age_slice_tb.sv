@@ -110,6 +110,7 @@ module age_slice_tb;
   // ==========================================================================
   int    error_count = 0;
   string test_name   = "crossbar_write";
+  bit    random_mode = 1'b0;
 
   function automatic void fail(string message);
     error_count++;
@@ -124,7 +125,7 @@ module age_slice_tb;
 
   initial begin
     real watchdog_us;
-    watchdog_us = 100.0;
+    watchdog_us = $test$plusargs("test=random") ? 400.0 : 100.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, watchdog_us));
@@ -224,7 +225,7 @@ module age_slice_tb;
   int forwards_seen  = 0;
 
   always @(posedge clk_link) begin
-    if ((rst_n === 1'b1) && (link_tx_valid === 1'b1) && (link_tx_ready === 1'b1)) begin
+    if (!random_mode && (rst_n === 1'b1) && (link_tx_valid === 1'b1) && (link_tx_ready === 1'b1)) begin
       if (egress_segment.size() == 0) begin
         fail("link egress beat while no shard is expected");
       end else begin
@@ -240,7 +241,7 @@ module age_slice_tb;
         end
       end
     end
-    if ((rst_n === 1'b1) && (sb_fwd_valid === 1'b1)) begin
+    if (!random_mode && (rst_n === 1'b1) && (sb_fwd_valid === 1'b1)) begin
       forwards_seen++;
       if (sb_fwd_remote !== 1'b1) fail("forward reported as phase 1");
     end
@@ -332,7 +333,7 @@ module age_slice_tb;
         ingress_stalls++;
       end
     end
-    if ((rst_n === 1'b1) && (sb_stage_valid === 1'b1)) begin
+    if (!random_mode && (rst_n === 1'b1) && (sb_stage_valid === 1'b1)) begin
       if ((sb_stage_tag !== 5'(ingress_block)) || (sb_stage_shard !== 3'(staged_shard % 8))) begin
         fail($sformatf("staged tag %0d shard %0d, expected tag %0d shard %0d", sb_stage_tag, sb_stage_shard,
                        ingress_block, staged_shard % 8));
@@ -349,13 +350,16 @@ module age_slice_tb;
         if ((staged_shard == 1) || (latency > stage_latency_max)) stage_latency_max = latency;
       end
     end
-    if ((rst_n === 1'b1) && (sb_error === 1'b1)) fail("ingress framing error");
+    if (!random_mode && (rst_n === 1'b1) && (sb_error === 1'b1)) fail("ingress framing error");
   end
 
   always @(negedge clk_link) begin
-    link_rx_valid = ingress_on && (ingress_beat < ingress_total);
-    link_rx_last  = (ingress_beat % SHARD_BEATS == SHARD_BEATS - 1);
-    link_rx_data  = pattern(100 + 8 * ingress_block + (ingress_beat / SHARD_BEATS) % 8, ingress_beat % SHARD_BEATS);
+    if (!random_mode) begin
+      link_rx_valid = ingress_on && (ingress_beat < ingress_total);
+      link_rx_last  = (ingress_beat % SHARD_BEATS == SHARD_BEATS - 1);
+      link_rx_data  = pattern(100 + 8 * ingress_block + (ingress_beat / SHARD_BEATS) % 8,
+                              ingress_beat % SHARD_BEATS);
+    end
   end
 
   task automatic push_intra(int tag);
@@ -373,6 +377,759 @@ module age_slice_tb;
     end
     step();
     dq_intra_valid = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Random traffic against a model of the slice
+  // ==========================================================================
+  localparam int DESC_ENTRIES      = 8;
+  localparam int PHASE1_SEGMENTS   = 14;
+  localparam int STAGE_LIMIT       = 40;
+  localparam int REPORT_LIMIT      = 4;
+  localparam int REMOTE_FREE       = 0;
+  localparam int REMOTE_WRITING    = 1;
+  localparam int REMOTE_WRITTEN    = 2;
+  localparam int REMOTE_FORWARDING = 3;
+
+  // The egress reads beat 31 of a shard only once beat 22 has left, since
+  // its beat buffer holds 8. The model frees a forwarded segment there, so
+  // it never holds a segment longer than the slice may.
+  localparam int FORWARD_FREE_BEAT = 22;
+
+  // Random streams, one per thread, so that the order in which the
+  // simulator runs the threads does not change any choice
+  localparam int STREAM_PLAN    = 0;
+  localparam int STREAM_INTRA   = 1;
+  localparam int STREAM_INTER   = 2;
+  localparam int STREAM_INGRESS = 3;
+  localparam int STREAM_WRITE   = 4;
+  localparam int STREAM_READ    = 5;
+  localparam int STREAM_READY   = 6;
+  localparam int STREAM_ABORT   = 7;
+
+  bit [63:0] random_state [8];
+
+  function automatic int random_below(int stream, int limit);
+    bit [63:0] next;
+    int        chosen;
+    next = random_state[stream];
+    next = next ^ (next << 13);
+    next = next ^ (next >> 7);
+    next = next ^ (next << 17);
+    random_state[stream] = next;
+    chosen = int'((next[31:0] ^ next[63:32]) % 32'(limit));
+    return chosen;
+  endfunction
+
+  function automatic logic [255:0] beat_value(int key, int beat);
+    logic [255:0] value;
+    for (int lane = 0; lane < 8; lane++) begin
+      value[lane * 32 +: 32] = {16'(key), 8'(beat), 8'(lane)} ^ (32'h85EB_CA6B * (lane + 3));
+    end
+    return value;
+  endfunction
+
+  // Round plan
+  int plan_tag       [$];
+  int plan_forward   [$];
+  bit plan_send      [$];
+  bit plan_port      [$];
+  int plan_gap       [$];
+  int plan_remote    [2];
+  int rx_idle_percent;
+  int write_gap_percent;
+  int send_percent;
+  int extra_percent;
+  int ready_mode;
+
+  // Round state
+  bit     aborting;
+  bit     flush_window;
+  bit     intra_done;
+  bit     inter_done;
+  bit     ingress_done;
+  bit     writer_done;
+  bit     reader_done;
+  bit     framing_done;
+  int     framing_expected;
+  longint framing_due;
+
+  // Phase-1 segments as the model holds them
+  bit segment_held    [PHASE1_SEGMENTS];
+  bit segment_forward [PHASE1_SEGMENTS];
+  bit segment_send    [PHASE1_SEGMENTS];
+  bit segment_leaving [PHASE1_SEGMENTS];
+
+  // Reserved segments
+  int     remote_state   [2];
+  int     remote_key     [2];
+  longint remote_written [2];
+
+  // Shards whose last beat has entered, oldest first
+  int     expect_tag     [$];
+  int     expect_shard   [$];
+  int     expect_key     [$];
+  bit     expect_forward [$];
+  bit     expect_send    [$];
+  longint expect_due     [$];
+
+  // Egress order
+  int  forward_segment_queue [$];
+  int  forward_key_queue     [$];
+  bit  inter_port_queue      [$];
+  int  inter_gap_queue       [$];
+  int  since_remote_model;
+  bit  egress_active;
+  bit  egress_remote;
+  int  egress_key;
+  int  egress_segment_now;
+  int  egress_position;
+  bit  report_remote_queue   [$];
+  longint report_due_queue   [$];
+
+  // Send reads of released blocks, in shard order
+  int  send_queue     [$];
+  int  send_beat;
+  int  block_segments [$];
+
+  int  intra_outstanding;
+  int  inter_outstanding;
+  int  shard_serial;
+  int  remote_serial;
+
+  // Totals of the run
+  int  total_staged;
+  int  total_forwarded;
+  int  total_remote;
+  int  total_sent;
+  int  total_extra_reads;
+  int  total_flushes;
+  int  total_framing;
+  int  total_discarded;
+  int  stage_latency_peak;
+
+  function automatic int held_count();
+    int count;
+    count = 0;
+    for (int s = 0; s < PHASE1_SEGMENTS; s++) count += segment_held[s];
+    return count;
+  endfunction
+
+  function automatic void release_check(int segment);
+    if (segment_held[segment] && !segment_forward[segment] && !segment_send[segment]) begin
+      segment_held[segment] = 1'b0;
+    end
+  endfunction
+
+  function automatic void model_reset();
+    for (int p = 0; p < 2; p++) begin
+      if (remote_state[p] != REMOTE_FREE) fail($sformatf("flush left reserved segment %0d without xb_wr_free", 14 + p));
+      remote_state[p] = REMOTE_FREE;
+    end
+    framing_expected = 0;
+    for (int s = 0; s < PHASE1_SEGMENTS; s++) begin
+      segment_held[s]    = 1'b0;
+      segment_forward[s] = 1'b0;
+      segment_send[s]    = 1'b0;
+      segment_leaving[s] = 1'b0;
+    end
+    expect_tag.delete();
+    expect_shard.delete();
+    expect_key.delete();
+    expect_forward.delete();
+    expect_send.delete();
+    expect_due.delete();
+    forward_segment_queue.delete();
+    forward_key_queue.delete();
+    inter_port_queue.delete();
+    inter_gap_queue.delete();
+    send_queue.delete();
+    block_segments.delete();
+    since_remote_model = 0;
+    egress_active      = 1'b0;
+    send_beat          = 0;
+    intra_outstanding  = 0;
+    inter_outstanding  = 0;
+  endfunction
+
+  function automatic bit model_quiet();
+    bit quiet;
+    quiet = (expect_tag.size() == 0) && (forward_key_queue.size() == 0) && (inter_port_queue.size() == 0)
+            && !egress_active && (report_remote_queue.size() == 0) && (send_queue.size() == 0)
+            && (remote_state[0] == REMOTE_FREE) && (remote_state[1] == REMOTE_FREE)
+            && (held_count() == 0) && (framing_expected == 0);
+    return quiet;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Staging reports
+  // --------------------------------------------------------------------------
+  function automatic void stage_seen();
+    int     segment;
+    int     key;
+    bit     forward;
+    bit     send;
+    int     shard;
+    if (expect_tag.size() == 0) begin
+      fail($sformatf("staged tag %0d shard %0d segment %0d with no shard entered", sb_stage_tag, sb_stage_shard,
+                     sb_stage_seg));
+      return;
+    end
+    if ((sb_stage_tag !== 5'(expect_tag[0])) || (sb_stage_shard !== 3'(expect_shard[0]))) begin
+      fail($sformatf("staged tag %0d shard %0d, expected tag %0d shard %0d", sb_stage_tag, sb_stage_shard,
+                     expect_tag[0], expect_shard[0]));
+    end
+    stage_latency_peak = (int'(cycle - expect_due[0]) + STAGE_LIMIT > stage_latency_peak)
+                         ? int'(cycle - expect_due[0]) + STAGE_LIMIT : stage_latency_peak;
+    shard   = expect_shard.pop_front();
+    key     = expect_key.pop_front();
+    forward = expect_forward.pop_front();
+    send    = expect_send.pop_front();
+    void'(expect_tag.pop_front());
+    void'(expect_due.pop_front());
+    segment = int'(sb_stage_seg);
+    total_staged++;
+    if (segment >= PHASE1_SEGMENTS) begin
+      fail($sformatf("phase-1 shard staged in reserved segment %0d", segment));
+      return;
+    end
+    if (segment_held[segment]) begin
+      fail($sformatf("shard staged in segment %0d, which still waits for its forward (%b) or send (%b)", segment,
+                     segment_forward[segment], segment_send[segment]));
+    end
+    segment_held[segment]    = forward || send;
+    segment_forward[segment] = forward;
+    segment_send[segment]    = send;
+    segment_leaving[segment] = 1'b0;
+    for (int beat = 0; beat < SHARD_BEATS; beat++) stored[segment][beat] = beat_value(key, beat);
+    if (forward) begin
+      forward_segment_queue.push_back(segment);
+      forward_key_queue.push_back(key);
+    end
+    block_segments.push_back(segment);
+    if (shard == 7) begin
+      if (send) begin
+        foreach (block_segments[i]) send_queue.push_back(block_segments[i]);
+      end
+      block_segments.delete();
+    end
+  endfunction
+
+  always @(posedge clk_link) begin
+    if (random_mode && (rst_n === 1'b1)) begin
+      if (sb_stage_valid === 1'b1) stage_seen();
+      if (!aborting && !flush_window && (expect_due.size() > 0) && (cycle > expect_due[0])) begin
+        fail($sformatf("tag %0d shard %0d not staged within %0d cycles of its last beat", expect_tag[0],
+                       expect_shard[0], STAGE_LIMIT));
+        expect_due[0] = cycle + 1000000;
+      end
+
+      if (sb_error === 1'b1) begin
+        if (framing_expected == 0) fail("sb_error with no framing error sent");
+        else framing_expected--;
+      end
+      if ((framing_expected > 0) && (cycle > framing_due)) begin
+        fail("no sb_error after a framing error");
+        framing_expected = 0;
+      end
+
+      for (int p = 0; p < 2; p++) begin
+        if (xb_wr_free[p] === 1'b1) begin
+          if (flush_window ? (remote_state[p] == REMOTE_FREE) : (remote_state[p] != REMOTE_FORWARDING)) begin
+            fail($sformatf("xb_wr_free[%0d] while the segment is in state %0d", p, remote_state[p]));
+          end
+          remote_state[p] = REMOTE_FREE;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Link egress order, data and hold
+  // --------------------------------------------------------------------------
+  bit           tx_was_held = 1'b0;
+  logic [255:0] tx_held_data;
+  logic         tx_held_last;
+
+  function automatic void egress_beat_seen();
+    bit port;
+    if (!egress_active) begin
+      if ((inter_port_queue.size() > 0) && (since_remote_model >= inter_gap_queue[0])) begin
+        port = inter_port_queue.pop_front();
+        void'(inter_gap_queue.pop_front());
+        inter_outstanding--;
+        since_remote_model = 0;
+        // A first beat held at the pins through a flush may leave after the
+        // flush has already returned its segment.
+        if (!flush_window && (remote_state[port] != REMOTE_WRITTEN)) begin
+          fail($sformatf("phase-2 shard of port %0d forwarded in state %0d", port, remote_state[port]));
+        end
+        if (remote_state[port] != REMOTE_FREE) remote_state[port] = REMOTE_FORWARDING;
+        egress_remote      = 1'b1;
+        egress_key         = remote_key[port];
+        egress_segment_now = 14 + port;
+      end else if (forward_key_queue.size() > 0) begin
+        egress_remote      = 1'b0;
+        egress_key         = forward_key_queue.pop_front();
+        egress_segment_now = forward_segment_queue.pop_front();
+        segment_leaving[egress_segment_now] = 1'b1;
+        if (inter_port_queue.size() > 0) since_remote_model++;
+      end else begin
+        fail($sformatf("link egress beat %h with no shard due", link_tx_data));
+        return;
+      end
+      egress_active   = 1'b1;
+      egress_position = 0;
+    end
+    if ((link_tx_data !== beat_value(egress_key, egress_position))
+        || (link_tx_last !== (egress_position == SHARD_BEATS - 1))) begin
+      fail($sformatf("egress beat %0d of %s shard %0d: %h last %b", egress_position,
+                     egress_remote ? "phase-2" : "phase-1", egress_key, link_tx_data, link_tx_last));
+    end
+    if (!egress_remote && (egress_position == FORWARD_FREE_BEAT)) begin
+      segment_forward[egress_segment_now] = 1'b0;
+      release_check(egress_segment_now);
+    end
+    egress_position++;
+    if (egress_position == SHARD_BEATS) begin
+      egress_active = 1'b0;
+      report_remote_queue.push_back(egress_remote);
+      report_due_queue.push_back(cycle + REPORT_LIMIT);
+      if (egress_remote) total_remote++;
+      else total_forwarded++;
+    end
+  endfunction
+
+  always @(posedge clk_link) begin
+    if (random_mode && (rst_n === 1'b1)) begin
+      if (tx_was_held && ((link_tx_valid !== 1'b1) || (link_tx_data !== tx_held_data)
+                          || (link_tx_last !== tx_held_last))) begin
+        fail("link egress beat changed while tx_ready was 0");
+      end
+      tx_was_held  = (link_tx_valid === 1'b1) && (link_tx_ready !== 1'b1);
+      tx_held_data = link_tx_data;
+      tx_held_last = link_tx_last;
+      if ((link_tx_valid === 1'b1) && (link_tx_ready === 1'b1)) egress_beat_seen();
+
+      if (sb_fwd_valid === 1'b1) begin
+        if (report_remote_queue.size() == 0) begin
+          fail("sb_fwd_valid with no shard left");
+        end else begin
+          if (sb_fwd_remote !== report_remote_queue[0]) begin
+            fail($sformatf("sb_fwd_remote %b, expected %b", sb_fwd_remote, report_remote_queue[0]));
+          end
+          void'(report_remote_queue.pop_front());
+          void'(report_due_queue.pop_front());
+        end
+      end
+      if ((report_due_queue.size() > 0) && (cycle > report_due_queue[0])) begin
+        fail("no sb_fwd_valid for a shard that left");
+        void'(report_remote_queue.pop_front());
+        void'(report_due_queue.pop_front());
+      end
+    end
+  end
+
+  // Egress back-pressure: always ready, 70% ready, or long bursts
+  always @(negedge clk_link) begin
+    if (random_mode) begin
+      case (ready_mode)
+        0:       link_tx_ready = 1'b1;
+        1:       link_tx_ready = (random_below(STREAM_READY, 100) < 70);
+        default: if (random_below(STREAM_READY, 100) < 8) link_tx_ready = !link_tx_ready;
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stimulus threads
+  // --------------------------------------------------------------------------
+  // Each starts and ends on a falling edge. A push is taken on the first
+  // rising edge with ready 1, or given up once the round aborts.
+  task automatic wait_push(bit inter, output bit taken);
+    taken = 1'b0;
+    forever begin
+      @(posedge clk_link);
+      if ((inter ? dq_inter_ready : dq_intra_ready) === 1'b1) begin
+        taken = 1'b1;
+        break;
+      end
+      if (aborting) break;
+    end
+    @(negedge clk_link);
+  endtask
+
+  task automatic random_intra();
+    bit taken;
+    foreach (plan_tag[b]) begin
+      if (aborting) break;
+      dq_intra_valid = 1'b1;
+      dq_intra_desc  = {plan_send[b], 8'(plan_forward[b]), 5'(plan_tag[b])};
+      wait_push(1'b0, taken);
+      dq_intra_valid = 1'b0;
+      if (!taken) break;
+      intra_outstanding++;
+      if (intra_outstanding > DESC_ENTRIES + 1) fail($sformatf("%0d intra descriptors taken", intra_outstanding));
+      if (random_below(STREAM_INTRA, 4) == 0) step(1 + random_below(STREAM_INTRA, 3));
+    end
+    intra_done = 1'b1;
+  endtask
+
+  // Pushes follow each other with no gap, so that every push after the
+  // first finds the queue holding a descriptor.
+  task automatic random_inter();
+    bit taken;
+    foreach (plan_port[d]) begin
+      if (aborting) break;
+      dq_inter_valid = 1'b1;
+      dq_inter_desc  = {5'(plan_gap[d]), plan_port[d]};
+      wait_push(1'b1, taken);
+      dq_inter_valid = 1'b0;
+      if (!taken) break;
+      inter_port_queue.push_back(plan_port[d]);
+      inter_gap_queue.push_back(plan_gap[d]);
+      inter_outstanding++;
+      if (inter_outstanding > DESC_ENTRIES + 1) fail($sformatf("%0d inter descriptors taken", inter_outstanding));
+      if (d + 1 < plan_port.size()) dq_inter_valid = 1'b1;
+    end
+    dq_inter_valid = 1'b0;
+    inter_done = 1'b1;
+  endtask
+
+  // One beat offered until the link takes it; returns 0 if the round aborts
+  // first or, with a limit, the link is slower than that.
+  task automatic offer_beat(logic [255:0] data, bit last, int limit, output bit taken);
+    int waited;
+    link_rx_valid = 1'b1;
+    link_rx_last  = last;
+    link_rx_data  = data;
+    taken  = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge clk_link);
+      if (link_rx_ready === 1'b1) begin
+        taken = 1'b1;
+        break;
+      end
+      waited++;
+      if (aborting || ((limit > 0) && (waited >= limit))) break;
+    end
+  endtask
+
+  task automatic discard_beats(int count);
+    bit taken;
+    for (int i = 0; i < count; i++) begin
+      offer_beat({8{32'(random_below(STREAM_INGRESS, 1 << 30))}}, random_below(STREAM_INGRESS, 2), 8, taken);
+      @(negedge clk_link);
+      link_rx_valid = 1'b0;
+      if (!taken) begin
+        fail("disarmed ingress held a beat for 8 cycles");
+        break;
+      end
+      total_discarded++;
+    end
+  endtask
+
+  task automatic random_ingress(int framing_block, int framing_shard, int framing_beat);
+    bit taken;
+    bit bad;
+    int key;
+    foreach (plan_tag[b]) begin
+      for (int shard = 0; shard < 8; shard++) begin
+        key = shard_serial++;
+        for (int beat = 0; beat < SHARD_BEATS; beat++) begin
+          if (aborting) break;
+          if (random_below(STREAM_INGRESS, 100) < rx_idle_percent) step(1 + random_below(STREAM_INGRESS, 3));
+          bad = (b == framing_block) && (shard == framing_shard) && (beat == framing_beat);
+          offer_beat(beat_value(key, beat), bad ? (beat != SHARD_BEATS - 1) : (beat == SHARD_BEATS - 1), 0, taken);
+          if (!taken) begin
+            @(negedge clk_link);
+            link_rx_valid = 1'b0;
+            break;
+          end
+
+          // checks on the beat taken
+          if ((beat == 0) && !bad) begin
+            if (held_count() + expect_tag.size() + 1 > PHASE1_SEGMENTS) begin
+              fail("ingress took a shard with every phase-1 segment in use");
+            end
+            if (shard == 0) begin
+              if (intra_outstanding <= 0) fail("ingress took a block with no intra descriptor");
+              intra_outstanding--;
+            end
+          end
+          if (bad) begin
+            framing_expected++;
+            framing_due = cycle + 8;
+            total_framing++;
+            @(negedge clk_link);
+            link_rx_valid = 1'b0;
+            discard_beats(1 + random_below(STREAM_INGRESS, 6));
+            framing_done = 1'b1;
+            ingress_done = 1'b1;
+            return;
+          end
+          if (beat == SHARD_BEATS - 1) begin
+            expect_tag.push_back(plan_tag[b]);
+            expect_shard.push_back(shard);
+            expect_key.push_back(key);
+            expect_forward.push_back(plan_forward[b][shard]);
+            expect_send.push_back(plan_send[b]);
+            expect_due.push_back(cycle + STAGE_LIMIT);
+          end
+          @(negedge clk_link);
+          link_rx_valid = 1'b0;
+        end
+        if (aborting) break;
+      end
+      if (aborting) break;
+    end
+    link_rx_valid = 1'b0;
+    ingress_done  = 1'b1;
+  endtask
+
+  // Phase-2 shards, one stream, each into its port's free reserved segment
+  task automatic random_writer();
+    int  port;
+    int  key;
+    int  beat;
+    while (!aborting && (plan_remote[0] + plan_remote[1] > 0)) begin
+      port = random_below(STREAM_WRITE, 2);
+      if ((plan_remote[port] == 0) || (remote_state[port] != REMOTE_FREE)) port = 1 - port;
+      if ((plan_remote[port] == 0) || (remote_state[port] != REMOTE_FREE)) begin
+        step();
+        continue;
+      end
+      key = 40000 + remote_serial++;
+      beat = 0;
+      while ((beat < SHARD_BEATS) && !aborting) begin
+        if (random_below(STREAM_WRITE, 100) < write_gap_percent) begin
+          xb_wr_valid = 1'b0;
+          step(1 + random_below(STREAM_WRITE, 2));
+          continue;
+        end
+        xb_wr_valid = 1'b1;
+        xb_wr_last  = (beat == SHARD_BEATS - 1);
+        xb_wr_port  = 1'(port);
+        xb_wr_data  = beat_value(key, beat);
+        stored[14 + port][beat] = beat_value(key, beat);
+        if (beat == 0) begin
+          remote_state[port] = REMOTE_WRITING;
+          remote_key[port]   = key;
+        end
+        step();
+        beat++;
+      end
+      xb_wr_valid = 1'b0;
+      xb_wr_last  = 1'b0;
+      if (beat == SHARD_BEATS) begin
+        remote_state[port]   = REMOTE_WRITTEN;
+        remote_written[port] = cycle;
+        plan_remote[port]--;
+      end
+    end
+    writer_done = 1'b1;
+  endtask
+
+  // Send reads of released blocks, and reads of any segment that is sure
+  // to stay staged until the read is done
+  task automatic random_reader();
+    int choices [$];
+    int segment;
+    while (!aborting && !(ingress_done && (expect_tag.size() == 0) && (send_queue.size() == 0))) begin
+      xb_rd_req = 1'b0;
+      if ((send_queue.size() > 0) && (random_below(STREAM_READ, 100) < send_percent)) begin
+        segment    = send_queue[0];
+        xb_rd_req  = 1'b1;
+        xb_rd_seg  = 4'(segment);
+        xb_rd_beat = 5'(send_beat);
+        if (send_beat == SHARD_BEATS - 1) begin
+          segment_send[segment] = 1'b0;
+          release_check(segment);
+          void'(send_queue.pop_front());
+          send_beat = 0;
+          total_sent++;
+        end else begin
+          send_beat++;
+        end
+      end else if (random_below(STREAM_READ, 100) < extra_percent) begin
+        choices.delete();
+        for (int s = 0; s < PHASE1_SEGMENTS; s++) begin
+          if (segment_held[s] && (segment_send[s] || (segment_forward[s] && !segment_leaving[s]))) begin
+            choices.push_back(s);
+          end
+        end
+        for (int p = 0; p < 2; p++) begin
+          if ((remote_state[p] == REMOTE_WRITTEN) && (cycle >= remote_written[p] + 20)) choices.push_back(14 + p);
+        end
+        // Beat 31 of a phase-1 segment is left to the send, because any read
+        // of it counts as the send's last.
+        if (choices.size() > 0) begin
+          segment    = choices[random_below(STREAM_READ, choices.size())];
+          xb_rd_req  = 1'b1;
+          xb_rd_seg  = 4'(segment);
+          xb_rd_beat = 5'(random_below(STREAM_READ, (segment < PHASE1_SEGMENTS) ? SHARD_BEATS - 1 : SHARD_BEATS));
+          total_extra_reads++;
+        end
+      end
+      step();
+    end
+    xb_rd_req   = 1'b0;
+    reader_done = 1'b1;
+  endtask
+
+  // Abort: the threads stop, reads in flight return, then a flush of one to
+  // four cycles. The model is cleared once the flush has acted and any beat
+  // held at the egress pins has left.
+  task automatic abort_round(bit rearm);
+    aborting = 1'b1;
+    step(READ_LATENCY + 2);
+    flush_window = 1'b1;
+    cfg_flush    = 1'b1;
+    step(1 + random_below(STREAM_ABORT, 4));
+    cfg_flush = 1'b0;
+    step(8);
+    while (link_tx_valid === 1'b1) step();
+    step(4);
+    model_reset();
+    flush_window = 1'b0;
+    total_flushes++;
+    if (rearm) begin
+      cfg_rx_enable = 1'b0;
+      step(2 + random_below(STREAM_ABORT, 4));
+      cfg_rx_enable = 1'b1;
+      step(4);
+    end
+  endtask
+
+  task automatic random_abort(int kind, int delay);
+    int waited;
+    waited = 0;
+    if (kind == 1) begin
+      while ((waited < delay) && !(intra_done && inter_done && ingress_done && writer_done && reader_done)) begin
+        step();
+        waited++;
+      end
+      if (waited == delay) abort_round(1'b0);
+    end else if (kind == 2) begin
+      while (!framing_done && !ingress_done) step();
+      abort_round(1'b1);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Rounds
+  // --------------------------------------------------------------------------
+  // A round starts with the slice quiet, so the first inter descriptor is
+  // seen before any phase-1 shard of the round is staged, and the gaps never
+  // ask for more phase-1 forwards than the round's blocks have.
+  task automatic random_round(int index);
+    int blocks;
+    int descriptors;
+    int budget;
+    int kind;
+    int delay;
+    int framing_block;
+    int framing_shard;
+    int framing_beat;
+    int waited;
+
+    // plan
+    plan_tag.delete();
+    plan_forward.delete();
+    plan_send.delete();
+    plan_port.delete();
+    plan_gap.delete();
+    plan_remote = '{0, 0};
+    blocks = (random_below(STREAM_PLAN, 8) == 0) ? 9 + random_below(STREAM_PLAN, 3) : 1 + random_below(STREAM_PLAN, 3);
+    budget = 0;
+    for (int b = 0; b < blocks; b++) begin
+      plan_tag.push_back(random_below(STREAM_PLAN, 32));
+      plan_forward.push_back((random_below(STREAM_PLAN, 3) == 0) ? 8'hFF : random_below(STREAM_PLAN, 256));
+      plan_send.push_back(random_below(STREAM_PLAN, 3) == 0);
+      budget += $countones(8'(plan_forward[b]));
+    end
+    descriptors = (random_below(STREAM_PLAN, 8) == 0) ? 9 + random_below(STREAM_PLAN, 2) : random_below(STREAM_PLAN, 5);
+    for (int d = 0; d < descriptors; d++) begin
+      plan_port.push_back(random_below(STREAM_PLAN, 2));
+      plan_gap.push_back((descriptors > DESC_ENTRIES) ? 0 : random_below(STREAM_PLAN, 4));
+      if (plan_gap[d] > budget) plan_gap[d] = budget;
+      budget -= plan_gap[d];
+      plan_remote[plan_port[d]]++;
+    end
+    kind = random_below(STREAM_PLAN, 10);
+    kind = (kind == 0) ? 1 : (kind == 1) ? 2 : 0;
+    delay = 20 + random_below(STREAM_PLAN, 800);
+    framing_block = (kind == 2) ? random_below(STREAM_PLAN, blocks) : -1;
+    framing_shard = random_below(STREAM_PLAN, 8);
+    framing_beat  = random_below(STREAM_PLAN, SHARD_BEATS);
+    rx_idle_percent   = 10 * random_below(STREAM_PLAN, 4);
+    write_gap_percent = 10 * random_below(STREAM_PLAN, 3);
+    send_percent      = 50 + random_below(STREAM_PLAN, 51);
+    extra_percent     = random_below(STREAM_PLAN, 40);
+    ready_mode        = random_below(STREAM_PLAN, 3);
+
+    // traffic
+    aborting     = 1'b0;
+    intra_done   = 1'b0;
+    inter_done   = 1'b0;
+    ingress_done = 1'b0;
+    writer_done  = 1'b0;
+    reader_done  = 1'b0;
+    framing_done = 1'b0;
+    fork
+      random_intra();
+      random_inter();
+      random_ingress(framing_block, framing_shard, framing_beat);
+      random_writer();
+      random_reader();
+      random_abort(kind, delay);
+    join
+
+    // drain
+    if (!aborting) begin
+      waited = 0;
+      while (!model_quiet() && (waited < 4 * WAIT_LIMIT)) begin
+        step();
+        waited++;
+      end
+      if (!model_quiet()) begin
+        fail($sformatf("round %0d did not drain: %0d shards to stage, %0d to forward, %0d inter descriptors, %0d sends, %0d segments held, reserved states %0d %0d",
+                       index, expect_tag.size(), forward_key_queue.size(), inter_port_queue.size(),
+                       send_queue.size(), held_count(), remote_state[0], remote_state[1]));
+        abort_round(1'b0);
+      end
+    end
+  endtask
+
+  task automatic test_random();
+    int seed;
+    int rounds;
+    seed   = 1;
+    rounds = 24;
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("rounds=%d", rounds));
+    for (int i = 0; i < 8; i++) random_state[i] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 24) ^ (64'(i + 1) << 48);
+    for (int i = 0; i < 8; i++) void'(random_below(i, 2));
+    shard_serial  = 1;
+    remote_serial = 0;
+    remote_state  = '{REMOTE_FREE, REMOTE_FREE};
+    model_reset();
+    random_mode = 1'b1;
+
+    // the disarmed ingress takes and drops every beat
+    discard_beats(4 + random_below(STREAM_INGRESS, 40));
+    step(8);
+    cfg_rx_enable = 1'b1;
+    step(4);
+
+    for (int round = 0; round < rounds; round++) random_round(round);
+
+    $display("random seed %0d: %0d shards staged, %0d forwarded, %0d phase-2 forwarded, %0d sent, %0d other reads",
+             seed, total_staged, total_forwarded, total_remote, total_sent, total_extra_reads);
+    $display("random seed %0d: %0d flushes, %0d framing errors, %0d beats discarded, staging latency up to %0d cycles",
+             seed, total_flushes, total_framing, total_discarded, stage_latency_peak);
+    if (total_forwarded == 0 || total_remote == 0 || total_sent == 0) fail("random run moved no traffic of some kind");
   endtask
 
   // ==========================================================================
@@ -702,6 +1459,7 @@ module age_slice_tb;
       "read_pause":     test_read_pause();
       "flush_pulse":    test_flush_pulse();
       "flush_priority": test_flush_priority();
+      "random":         test_random();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     $display("crossbar reads checked: %0d", reads_checked);

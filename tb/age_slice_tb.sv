@@ -606,12 +606,10 @@ module age_slice_tb;
       forward_segment_queue.push_back(segment);
       forward_key_queue.push_back(key);
     end
+    if (shard == 0) block_segments.delete();
     block_segments.push_back(segment);
-    if (shard == 7) begin
-      if (send) begin
-        foreach (block_segments[i]) send_queue.push_back(block_segments[i]);
-      end
-      block_segments.delete();
+    if ((shard == 7) && send) begin
+      foreach (block_segments[i]) send_queue.push_back(block_segments[i]);
     end
   endfunction
 
@@ -730,13 +728,14 @@ module age_slice_tb;
     end
   end
 
-  // Egress back-pressure: always ready, 70% ready, or long bursts
+  // Egress back-pressure: always ready, 70% ready, long bursts, or stopped
   always @(negedge clk_link) begin
     if (random_mode) begin
       case (ready_mode)
         0:       link_tx_ready = 1'b1;
         1:       link_tx_ready = (random_below(STREAM_READY, 100) < 70);
-        default: if (random_below(STREAM_READY, 100) < 8) link_tx_ready = !link_tx_ready;
+        2:       if (random_below(STREAM_READY, 100) < 8) link_tx_ready = !link_tx_ready;
+        default: link_tx_ready = 1'b0;
       endcase
     end
   end
@@ -830,12 +829,16 @@ module age_slice_tb;
     end
   endtask
 
-  task automatic random_ingress(int framing_block, int framing_shard, int framing_beat);
+  // A framing error ends the ingress of the round, or with rearm the rest
+  // of its block is skipped and the ingress is armed again.
+  task automatic random_ingress(int framing_block, int framing_shard, int framing_beat, bit rearm);
     bit taken;
     bit bad;
+    bit cut;
     int key;
     foreach (plan_tag[b]) begin
-      for (int shard = 0; shard < 8; shard++) begin
+      cut = 1'b0;
+      for (int shard = 0; (shard < 8) && !cut; shard++) begin
         key = shard_serial++;
         for (int beat = 0; beat < SHARD_BEATS; beat++) begin
           if (aborting) break;
@@ -866,8 +869,16 @@ module age_slice_tb;
             link_rx_valid = 1'b0;
             discard_beats(1 + random_below(STREAM_INGRESS, 6));
             framing_done = 1'b1;
-            ingress_done = 1'b1;
-            return;
+            if (!rearm) begin
+              ingress_done = 1'b1;
+              return;
+            end
+            cfg_rx_enable = 1'b0;
+            step(2 + random_below(STREAM_INGRESS, 4));
+            cfg_rx_enable = 1'b1;
+            step(4);
+            cut = 1'b1;
+            break;
           end
           if (beat == SHARD_BEATS - 1) begin
             expect_tag.push_back(plan_tag[b]);
@@ -1020,9 +1031,109 @@ module age_slice_tb;
   // --------------------------------------------------------------------------
   // Rounds
   // --------------------------------------------------------------------------
+  task automatic drain(int index);
+    int waited;
+    waited = 0;
+    while (!model_quiet() && (waited < 4 * WAIT_LIMIT)) begin
+      step();
+      waited++;
+    end
+    if (!model_quiet()) begin
+      fail($sformatf("round %0d did not drain: %0d shards to stage, %0d to forward, %0d inter descriptors, %0d sends, %0d segments held, reserved states %0d %0d",
+                     index, expect_tag.size(), forward_key_queue.size(), inter_port_queue.size(),
+                     send_queue.size(), held_count(), remote_state[0], remote_state[1]));
+      abort_round(1'b0);
+    end
+  endtask
+
+  task automatic clear_plan();
+    plan_tag.delete();
+    plan_forward.delete();
+    plan_send.delete();
+    plan_port.delete();
+    plan_gap.delete();
+    plan_remote  = '{0, 0};
+    aborting     = 1'b0;
+    intra_done   = 1'b0;
+    inter_done   = 1'b0;
+    ingress_done = 1'b0;
+    writer_done  = 1'b0;
+    reader_done  = 1'b0;
+    framing_done = 1'b0;
+  endtask
+
+  // With the egress stopped and no send read, the ingress must fill every
+  // phase-1 segment and then hold the next shard back. Segments are then
+  // returned one at a time, in random order, by a read of beat 31 (which
+  // counts as the send's last), and each must take the next shard. A
+  // segment lost by an earlier drop, or one that the free list passes
+  // over, shows here.
+  task automatic pool_fill(int index);
+    int staged_before;
+    int waited;
+    int pick;
+    int segment;
+    clear_plan();
+    for (int b = 0; b < 3; b++) begin
+      plan_tag.push_back(random_below(STREAM_PLAN, 32));
+      plan_forward.push_back(8'h00);
+      plan_send.push_back(1'b1);
+    end
+    rx_idle_percent = 0;
+    send_percent    = 100;
+    extra_percent   = 0;
+    ready_mode      = 3;
+    staged_before   = total_staged;
+    fork
+      random_intra();
+      random_ingress(-1, 0, 0, 1'b0);
+      begin
+        waited = 0;
+        while ((total_staged - staged_before < PHASE1_SEGMENTS) && (waited < WAIT_LIMIT)) begin
+          step();
+          waited++;
+        end
+        step(100);
+        if (total_staged - staged_before != PHASE1_SEGMENTS) begin
+          fail($sformatf("round %0d: with every segment held, %0d shards staged, expected %0d", index,
+                         total_staged - staged_before, PHASE1_SEGMENTS));
+        end
+
+        // one segment at a time
+        for (int i = 1; (i <= 8) && (send_queue.size() > 0); i++) begin
+          pick    = random_below(STREAM_READ, send_queue.size());
+          segment = send_queue[pick];
+          send_queue.delete(pick);
+          xb_rd_req  = 1'b1;
+          xb_rd_seg  = 4'(segment);
+          xb_rd_beat = 5'(SHARD_BEATS - 1);
+          segment_send[segment] = 1'b0;
+          release_check(segment);
+          total_sent++;
+          step();
+          xb_rd_req = 1'b0;
+          waited = 0;
+          while ((total_staged - staged_before < PHASE1_SEGMENTS + i) && (waited < 200)) begin
+            step();
+            waited++;
+          end
+          if (total_staged - staged_before != PHASE1_SEGMENTS + i) begin
+            fail($sformatf("round %0d: segment %0d was returned by its send, but the next shard was not staged",
+                           index, segment));
+          end
+        end
+        ready_mode = 0;
+        random_reader();
+      end
+    join
+    drain(index);
+  endtask
+
   // A round starts with the slice quiet, so the first inter descriptor is
   // seen before any phase-1 shard of the round is staged, and the gaps never
-  // ask for more phase-1 forwards than the round's blocks have.
+  // ask for more phase-1 forwards than the round's blocks have. A round that
+  // arms again after a framing error has no sends and no gaps, because the
+  // cut block never completes.
   task automatic random_round(int index);
     int blocks;
     int descriptors;
@@ -1032,37 +1143,38 @@ module age_slice_tb;
     int framing_block;
     int framing_shard;
     int framing_beat;
-    int waited;
+
+    // kind: flush, framing error with flush, framing error and arming
+    // again, pool fill, or plain traffic
+    kind = random_below(STREAM_PLAN, 10);
+    if (kind == 3) begin
+      pool_fill(index);
+      return;
+    end
+    kind = (kind <= 2) ? kind + 1 : 0;
 
     // plan
-    plan_tag.delete();
-    plan_forward.delete();
-    plan_send.delete();
-    plan_port.delete();
-    plan_gap.delete();
-    plan_remote = '{0, 0};
+    clear_plan();
     blocks = (random_below(STREAM_PLAN, 8) == 0) ? 9 + random_below(STREAM_PLAN, 3) : 1 + random_below(STREAM_PLAN, 3);
     budget = 0;
     for (int b = 0; b < blocks; b++) begin
       plan_tag.push_back(random_below(STREAM_PLAN, 32));
       plan_forward.push_back((random_below(STREAM_PLAN, 3) == 0) ? 8'hFF : random_below(STREAM_PLAN, 256));
-      plan_send.push_back(random_below(STREAM_PLAN, 3) == 0);
+      plan_send.push_back((random_below(STREAM_PLAN, 3) == 0) && (kind != 3));
       budget += $countones(8'(plan_forward[b]));
     end
     descriptors = (random_below(STREAM_PLAN, 8) == 0) ? 9 + random_below(STREAM_PLAN, 2) : random_below(STREAM_PLAN, 5);
     for (int d = 0; d < descriptors; d++) begin
       plan_port.push_back(random_below(STREAM_PLAN, 2));
-      plan_gap.push_back((descriptors > DESC_ENTRIES) ? 0 : random_below(STREAM_PLAN, 4));
+      plan_gap.push_back(((descriptors > DESC_ENTRIES) || (kind == 3)) ? 0 : random_below(STREAM_PLAN, 4));
       if (plan_gap[d] > budget) plan_gap[d] = budget;
       budget -= plan_gap[d];
       plan_remote[plan_port[d]]++;
     end
-    kind = random_below(STREAM_PLAN, 10);
-    kind = (kind == 0) ? 1 : (kind == 1) ? 2 : 0;
     delay = 20 + random_below(STREAM_PLAN, 800);
-    framing_block = (kind == 2) ? random_below(STREAM_PLAN, blocks) : -1;
+    framing_block = ((kind == 2) || (kind == 3)) ? random_below(STREAM_PLAN, blocks) : -1;
     framing_shard = random_below(STREAM_PLAN, 8);
-    framing_beat  = random_below(STREAM_PLAN, SHARD_BEATS);
+    framing_beat  = 1 + random_below(STREAM_PLAN, SHARD_BEATS - 1);
     rx_idle_percent   = 10 * random_below(STREAM_PLAN, 4);
     write_gap_percent = 10 * random_below(STREAM_PLAN, 3);
     send_percent      = 50 + random_below(STREAM_PLAN, 51);
@@ -1070,36 +1182,16 @@ module age_slice_tb;
     ready_mode        = random_below(STREAM_PLAN, 3);
 
     // traffic
-    aborting     = 1'b0;
-    intra_done   = 1'b0;
-    inter_done   = 1'b0;
-    ingress_done = 1'b0;
-    writer_done  = 1'b0;
-    reader_done  = 1'b0;
-    framing_done = 1'b0;
     fork
       random_intra();
       random_inter();
-      random_ingress(framing_block, framing_shard, framing_beat);
+      random_ingress(framing_block, framing_shard, framing_beat, kind == 3);
       random_writer();
       random_reader();
       random_abort(kind, delay);
     join
-
-    // drain
-    if (!aborting) begin
-      waited = 0;
-      while (!model_quiet() && (waited < 4 * WAIT_LIMIT)) begin
-        step();
-        waited++;
-      end
-      if (!model_quiet()) begin
-        fail($sformatf("round %0d did not drain: %0d shards to stage, %0d to forward, %0d inter descriptors, %0d sends, %0d segments held, reserved states %0d %0d",
-                       index, expect_tag.size(), forward_key_queue.size(), inter_port_queue.size(),
-                       send_queue.size(), held_count(), remote_state[0], remote_state[1]));
-        abort_round(1'b0);
-      end
-    end
+    if (!aborting) drain(index);
+    if (kind == 3) pool_fill(index);
   endtask
 
   task automatic test_random();
@@ -1124,6 +1216,7 @@ module age_slice_tb;
     step(4);
 
     for (int round = 0; round < rounds; round++) random_round(round);
+    pool_fill(rounds);
 
     $display("random seed %0d: %0d shards staged, %0d forwarded, %0d phase-2 forwarded, %0d sent, %0d other reads",
              seed, total_staged, total_forwarded, total_remote, total_sent, total_extra_reads);

@@ -494,6 +494,8 @@ module age_slice_tb;
 
   int  intra_outstanding;
   int  inter_outstanding;
+  int  read_hold;
+  bit  writing;
   int  shard_serial;
   int  remote_serial;
 
@@ -907,10 +909,11 @@ module age_slice_tb;
     while (!aborting && (plan_remote[0] + plan_remote[1] > 0)) begin
       port = random_below(STREAM_WRITE, 2);
       if ((plan_remote[port] == 0) || (remote_state[port] != REMOTE_FREE)) port = 1 - port;
-      if ((plan_remote[port] == 0) || (remote_state[port] != REMOTE_FREE)) begin
+      if ((plan_remote[port] == 0) || (remote_state[port] != REMOTE_FREE) || (read_hold > 0)) begin
         step();
         continue;
       end
+      writing = 1'b1;
       key = 40000 + remote_serial++;
       beat = 0;
       while ((beat < SHARD_BEATS) && !aborting) begin
@@ -933,6 +936,7 @@ module age_slice_tb;
       end
       xb_wr_valid = 1'b0;
       xb_wr_last  = 1'b0;
+      writing     = 1'b0;
       if (beat == SHARD_BEATS) begin
         remote_state[port]   = REMOTE_WRITTEN;
         remote_written[port] = cycle;
@@ -943,10 +947,16 @@ module age_slice_tb;
   endtask
 
   // Send reads of released blocks, and reads of any segment that is sure
-  // to stay staged until the read is done
+  // to stay staged until the read is done. Some of the latter stay on one
+  // bank for two to four cycles, which fills the skid buffers of the
+  // streams that want it. Such a hold never meets a crossbar write, whose
+  // skid buffer has no back-pressure.
   task automatic random_reader();
     int choices [$];
     int segment;
+    int hold_segment;
+    int hold_bank;
+    read_hold = 0;
     while (!aborting && !(ingress_done && (expect_tag.size() == 0) && (send_queue.size() == 0))) begin
       xb_rd_req = 1'b0;
       if ((send_queue.size() > 0) && (random_below(STREAM_READ, 100) < send_percent)) begin
@@ -963,7 +973,7 @@ module age_slice_tb;
         end else begin
           send_beat++;
         end
-      end else if (random_below(STREAM_READ, 100) < extra_percent) begin
+      end else if ((read_hold > 0) || (random_below(STREAM_READ, 100) < extra_percent)) begin
         choices.delete();
         for (int s = 0; s < PHASE1_SEGMENTS; s++) begin
           if (segment_held[s] && (segment_send[s] || (segment_forward[s] && !segment_leaving[s]))) begin
@@ -975,7 +985,20 @@ module age_slice_tb;
         end
         // Beat 31 of a phase-1 segment is left to the send, because any read
         // of it counts as the send's last.
-        if (choices.size() > 0) begin
+        if ((read_hold > 0) && !(hold_segment inside {choices})) read_hold = 0;
+        if ((read_hold == 0) && (choices.size() > 0) && !writing && (random_below(STREAM_READ, 4) == 0)) begin
+          hold_segment = choices[random_below(STREAM_READ, choices.size())];
+          hold_bank    = random_below(STREAM_READ, 8);
+          read_hold    = 2 + random_below(STREAM_READ, 3);
+        end
+        if (read_hold > 0) begin
+          xb_rd_req  = 1'b1;
+          xb_rd_seg  = 4'(hold_segment);
+          xb_rd_beat = 5'(hold_bank + 8 * random_below(STREAM_READ, ((hold_segment < PHASE1_SEGMENTS)
+                                                                     && (hold_bank == 7)) ? 3 : 4));
+          read_hold--;
+          total_extra_reads++;
+        end else if (choices.size() > 0) begin
           segment    = choices[random_below(STREAM_READ, choices.size())];
           xb_rd_req  = 1'b1;
           xb_rd_seg  = 4'(segment);
@@ -986,6 +1009,7 @@ module age_slice_tb;
       step();
     end
     xb_rd_req   = 1'b0;
+    read_hold   = 0;
     reader_done = 1'b1;
   endtask
 
@@ -1060,6 +1084,8 @@ module age_slice_tb;
     writer_done  = 1'b0;
     reader_done  = 1'b0;
     framing_done = 1'b0;
+    writing      = 1'b0;
+    read_hold    = 0;
   endtask
 
   // With the egress stopped and no send read, the ingress must fill every

@@ -37,7 +37,8 @@ RANDOM_SEED       = 11
 # Directed bench of one slice
 SLICE_BENCH      = tb/age_slice_tb.sv
 SLICE_BENCH_RUNS = test=crossbar_write test=flush_free test=ingress_pairs test=read_pause \
-                   test=flush_pulse test=flush_priority
+                   test=flush_pulse test=flush_priority test=random,seed=1 test=random,seed=2 \
+                   test=random,seed=3 test=random,seed=4
 
 # A run passes when its last line is BENCH PASS and no line says BENCH FAIL.
 # A simulator that exits with an error ($error, a failed assertion) adds a

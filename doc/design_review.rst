@@ -722,10 +722,20 @@ again against the requirements. The findings not given in sections 5 and
        The slice's own bench, which catches four of them, counts only
        outside a release.
      - high
-     - Open: a self-checking bench of the slice at its own pins, made the
-       slice's design bench.
-     - Slice mutants "by the design's own bench alone" (a trial of the
-       release on commit 7e04335: 24 of 30).
+     - Open. The slice bench gains a random traffic run, checked against
+       a model of the specification at the slice's pins (every egress
+       beat, the staging and forward reports, the free segments, the queue
+       depths, read data at exactly 5 cycles), with flushes, framing
+       errors, pool fills and banks held by reads. As the slice's design
+       bench, the slice's whole sign-off passed with it alone covering
+       every line and branch and catching 29 of 30 (18 of 20 of control),
+       but the slice's power then came from its first, directed run
+       (52.2 mW against 65.7 mW from the all-gather workload), which the
+       top's power and drop take over. It stays an extra bench until it
+       has a full-rate workload run.
+     - Slice whole sign-off with the slice bench as design bench (commit
+       5a02751); a trial of the release on commit 7e04335 gave 24 of 30
+       with the top bench.
    * - 59
      - No top bench run reached the crossbar write skid's fourth entry,
        so mutants in its load (2 and 95 of the draw) survived the top

@@ -47,7 +47,7 @@ buffers and the register port.
 -----------
 
 Every signal pin lies on the outline. The following table gives the pin
-groups by edge, as the abstract of run 023 places them. Positions are pin
+groups by edge, as the abstract of run 025 places them. Positions are pin
 centres along the edge, from the south-west corner.
 
 ==============================  =====  =====  =====  ========================
@@ -111,14 +111,15 @@ shares and the latest figures of the sign-off's IR check.
 =========  =======  =========  =========================================
 Level      Share    At 0.7 V   Latest figure
 =========  =======  =========  =========================================
-slice      0.7%     4.9 mV     0.58% (run 018, slice layout of run 007)
-top        1.8%     12.6 mV    1.85% VDD, 1.74% VSS (run 020, trial T14)
+slice      0.7%     4.9 mV     0.56% VDD, 0.57% VSS (run 024)
+top        1.8%     12.6 mV    1.54% VDD, 1.38% VSS (run 025)
 =========  =======  =========  =========================================
 
-Neither figure has been measured on the layouts of runs 021 and 023. The top
-missed its share on VDD by 0.05% on run 020 (design review, row 31). Over
-both levels each rail stayed under 2.5%. The analysis counts each slice with
-its own run's power and each staging SRAM at 3 mW (section 8).
+Over both levels the drop is 2.10% on VDD and 1.95% on VSS, against 2.5%
+(the targets script on the sign-off reports of runs 024 and 025). The top's
+worst point on each rail lies in a west link strip, among the hold buffers
+before the slices' pins. The analysis counts each slice with its own run's
+power and each staging SRAM at 3 mW (section 8).
 
 4. Clocks
 =========
@@ -262,8 +263,8 @@ into it outside the engine.
 
 Every flop is a scan flop with only an inverting output, and clock gates
 take their test enable from ``scan_en``. Each chain stays within one clock
-domain. The following table gives the chains as the final stages of runs 021
-and 023 traced them. Polarity is counted from the scan input to the scan
+domain. The following table gives the chains as the final stages of runs 024
+and 025 traced them. Polarity is counted from the scan input to the scan
 output of the level that holds the chain.
 
 ============  ==========  ===========  ========  =========================

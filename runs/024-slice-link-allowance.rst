@@ -141,3 +141,66 @@ Own checks on runs 024 and 025
 ``make read-latency`` on the routed slice: 5 cycles. ``make
 scan-flush-all``: every chain of both levels flushed. ``make
 generated-check`` and ``make sim-xcheck`` passed.
+
+Trial T27: the lead halfway
+---------------------------
+
+A second trial set the lead's target at SS to the slice's insertion less
+half the OCV allowance (``ocv_late`` 0.025, 325 ps). The leads came 318 to
+336 ps at SS and 155.9 to 184.6 ps at FF, and the top's final stage read
++3.8 ps setup at SS and +8.9 ps hold at FF. Flat timing with the flow's
+extraction: func SS -2.2 ps into the slices (tx_ready) and +16.9 ps out of
+them; func FF passed (hold into the slices +20.3 ps). Between runs 025, T27
+and T26 the miss moves from the inputs to the outputs, and no SS target
+clears both: the FF hold repair at the slices' link pins, which the lead's
+FF shortfall and the OCV on a 630 to 700 ps tree call for, costs about
+twice its delay at SS.
+
+The top's whole sign-off on run 025
+===================================
+
+``signoff run signoff/age_top.toml --record`` in both modes on run 025, with
+the committed views compared with those just built, in 4 h 12 min:
+
+::
+
+    PASS  rebuilt      7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  clocks       22 of 22 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS age_top: 30 passed; not applicable: frozen, antenna,
+    faults, record
+
+Setup +13.7 ps at func SS, hold +5.2 ps at FF, IR 1.54% on VDD and 1.38% on
+VSS (1.42% and 1.21% on run 023; the worst points are hold buffers in the
+west link strips), clock skew 34.3 ps and insertion 630.8 ps, port skew
+14.9 ps. The targets script on both reports: 8 of 8, slice utilization
+51.91%, drop over both levels 2.10% on VDD and 1.95% on VSS.
+
+The slice's bench as its design bench
+=====================================
+
+A release counts the mutants and coverage of a level's design bench alone,
+and the slice's is the top bench seen through u_slice0, which can show at
+most 25 of the slice's 30 drawn mutants (design review, row 58); a trial of
+``signoff run --release`` on the slice at commit 7e04335 failed on that
+alone (24 of 30 against 85%). The slice bench gained directed runs and a
+random traffic run checked against a model of the specification at the
+slice's pins. With it as the design bench (commit 5a02751), the slice's
+whole sign-off on run 024's layout, from the clean checkout's build:
+
+::
+
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS age_slice: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
+
+Lines and branches 100%, mutants 29 of 30 and 18 of 20 of control, by the
+slice bench alone. The run was not kept: the slice's power then came from
+the bench's first run, a directed one, 52.2 mW against the 65.7 mW of the
+top's all-gather workload, and the top's power and drop count each slice
+with its own run's figure. Commit 7041867 returns the design bench to the
+top bench and keeps the slice bench's runs as its extra bench, until the
+slice bench has a full-rate workload run.

@@ -446,7 +446,8 @@ and 384.9 ps at SS, TT and FF for the slice and 1,704.6, 1,211.3 and
   arrival (section 4), and the scale-out channel is bounded by the credit
   loop (section 6.3).
 - Release 1.0 has not been made; the slice's release bars fail on its
-  mutant draw (80% against 85%), a test weakness, not a design change.
+  mutant draw by the top bench alone (83.3% against 85%), a test weakness,
+  not a design change.
 
 11. Open items
 ==============

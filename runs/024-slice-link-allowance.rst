@@ -204,3 +204,9 @@ top's all-gather workload, and the top's power and drop count each slice
 with its own run's figure. Commit 7041867 returns the design bench to the
 top bench and keeps the slice bench's runs as its extra bench, until the
 slice bench has a full-rate workload run.
+
+With commit 7041867's configuration (the top bench as design bench, the
+slice bench's ten runs as its extra bench), ``signoff run
+signoff/age_slice.toml --only bench,coverage,mutants`` on run 024's build:
+lines and branches 100%, mutants 29 of 30 and 18 of 20 of control; by the
+design's own bench alone, which binds at a release, 83.3% and 85.0%.

@@ -111,6 +111,7 @@ module age_slice_tb;
   int    error_count = 0;
   string test_name   = "crossbar_write";
   bit    random_mode = 1'b0;
+  bit    full_rate   = 1'b0;
 
   function automatic void fail(string message);
     error_count++;
@@ -1173,6 +1174,7 @@ module age_slice_tb;
     // kind: flush, framing error with flush, framing error and arming
     // again, pool fill, or plain traffic
     kind = random_below(STREAM_PLAN, 10);
+    if (full_rate) kind = 4;
     if (kind == 3) begin
       pool_fill(index);
       return;
@@ -1182,6 +1184,7 @@ module age_slice_tb;
     // plan
     clear_plan();
     blocks = (random_below(STREAM_PLAN, 8) == 0) ? 9 + random_below(STREAM_PLAN, 3) : 1 + random_below(STREAM_PLAN, 3);
+    if (full_rate) blocks = 9 + random_below(STREAM_PLAN, 3);
     budget = 0;
     for (int b = 0; b < blocks; b++) begin
       plan_tag.push_back(random_below(STREAM_PLAN, 32));
@@ -1206,6 +1209,14 @@ module age_slice_tb;
     send_percent      = 50 + random_below(STREAM_PLAN, 51);
     extra_percent     = random_below(STREAM_PLAN, 40);
     ready_mode        = random_below(STREAM_PLAN, 3);
+    if (full_rate) begin
+      // the workload: every stream at full rate, no abort
+      rx_idle_percent   = 0;
+      write_gap_percent = 0;
+      send_percent      = 100;
+      extra_percent     = 0;
+      ready_mode        = 0;
+    end
 
     // traffic
     fork
@@ -1224,7 +1235,7 @@ module age_slice_tb;
     int seed;
     int rounds;
     seed   = 1;
-    rounds = 24;
+    rounds = full_rate ? 8 : 24;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("rounds=%d", rounds));
     for (int i = 0; i < 8; i++) random_state[i] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 24) ^ (64'(i + 1) << 48);
@@ -1248,6 +1259,8 @@ module age_slice_tb;
              seed, total_staged, total_forwarded, total_remote, total_sent, total_extra_reads);
     $display("random seed %0d: %0d flushes, %0d framing errors, %0d beats discarded, staging latency up to %0d cycles",
              seed, total_flushes, total_framing, total_discarded, stage_latency_peak);
+    $display("random seed %0d: %0d cycles, ingress beats staged in %0d%% of them",
+             seed, cycle, (100 * total_staged * SHARD_BEATS) / cycle);
     if (total_forwarded == 0 || total_remote == 0 || total_sent == 0) fail("random run moved no traffic of some kind");
   endtask
 
@@ -1579,6 +1592,7 @@ module age_slice_tb;
       "flush_pulse":    test_flush_pulse();
       "flush_priority": test_flush_priority();
       "random":         test_random();
+      "workload":       begin full_rate = 1'b1; test_random(); end
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     $display("crossbar reads checked: %0d", reads_checked);

@@ -31,26 +31,43 @@
     "sync": true
   },
   "bench": {
-    "top": "age_slice_tb",
+    "top": "age_tb",
     "files": [
-      "tb/age_slice_tb.sv"
+      "rtl/top/age_ahb_port.v",
+      "rtl/top/age_passthrough.v",
+      "rtl/top/age_phase_seq.v",
+      "rtl/top/age_reg_file.v",
+      "rtl/top/age_reset_ctrl.v",
+      "rtl/top/age_scoreboard.v",
+      "rtl/top/age_so_port.v",
+      "rtl/top/age_top.v",
+      "rtl/top/age_xb_egress_chain.v",
+      "rtl/top/age_xb_ingress_chain.v",
+      "rtl/top/age_xb_read_port.v",
+      "rtl/top/age_xb_scheduler.v",
+      "rtl/top/age_xb_write_mux.v",
+      "rtl/top/age_xb_writer.v",
+      "model/age_ref_model.sv",
+      "tb/age_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=crossbar_write",
-      "+test=flush_free",
-      "+test=ingress_pairs",
-      "+test=read_pause",
-      "+test=flush_pulse",
-      "+test=flush_priority",
+      "+test=registers",
+      "+test=resets",
+      "+test=handshake",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=reserve",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=3"
     ],
+    "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",

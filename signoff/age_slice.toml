@@ -15,6 +15,18 @@ gds   = "build/age_slice/final.gds"
 name  = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.v"]
 
+# slice bench: traffic at full rate, the crossbar write skid, flush
+# returns, paired ingress, a paused read in step with the ingress, one-cycle
+# flushes, the crossbar write's priority after a flush, and random traffic
+# checked against a model of the specification at the slice's pins
+[[extra_bench]]
+top       = "age_slice_tb"
+files     = ["tb/age_slice_tb.sv"]
+plusargs  = ["+test=workload", "+test=crossbar_write", "+test=flush_free", "+test=ingress_pairs",
+             "+test=read_pause", "+test=flush_pulse", "+test=flush_priority", "+test=random +seed=1",
+             "+test=random +seed=2", "+test=random +seed=3", "+test=random +seed=4"]
+timescale = "1ns/1ps"
+
 # port budgets, derived from the top (design specification, section 5.2)
 [[timing.port]]
 name      = "link_*"

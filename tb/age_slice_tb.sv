@@ -1184,15 +1184,20 @@ module age_slice_tb;
     // plan
     clear_plan();
     blocks = (random_below(STREAM_PLAN, 8) == 0) ? 9 + random_below(STREAM_PLAN, 3) : 1 + random_below(STREAM_PLAN, 3);
-    if (full_rate) blocks = 9 + random_below(STREAM_PLAN, 3);
+    if (full_rate) blocks = 24 + random_below(STREAM_PLAN, 8);
     budget = 0;
     for (int b = 0; b < blocks; b++) begin
       plan_tag.push_back(random_below(STREAM_PLAN, 32));
       plan_forward.push_back((random_below(STREAM_PLAN, 3) == 0) ? 8'hFF : random_below(STREAM_PLAN, 256));
       plan_send.push_back((random_below(STREAM_PLAN, 3) == 0) && (kind != 3));
+      if (full_rate) begin
+        plan_forward[b] = (b % 8 == 0) ? 8'h00 : 8'hFF;
+        plan_send[b]    = (b % 8 == 0);
+      end
       budget += $countones(8'(plan_forward[b]));
     end
     descriptors = (random_below(STREAM_PLAN, 8) == 0) ? 9 + random_below(STREAM_PLAN, 2) : random_below(STREAM_PLAN, 5);
+    if (full_rate) descriptors = blocks;
     for (int d = 0; d < descriptors; d++) begin
       plan_port.push_back(random_below(STREAM_PLAN, 2));
       plan_gap.push_back(((descriptors > DESC_ENTRIES) || (kind == 3)) ? 0 : random_below(STREAM_PLAN, 4));
@@ -1235,7 +1240,7 @@ module age_slice_tb;
     int seed;
     int rounds;
     seed   = 1;
-    rounds = full_rate ? 8 : 24;
+    rounds = full_rate ? 3 : 24;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("rounds=%d", rounds));
     for (int i = 0; i < 8; i++) random_state[i] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 24) ^ (64'(i + 1) << 48);

@@ -178,13 +178,17 @@ own-checks:
 
 # The release: the whole build, both levels' sign-off with the release bars
 # and the own checks, from a checkout whose build folder starts empty. The
-# closing lines of both reports are kept in $(SIGNOFF_OUT)/release.txt. The
-# hand-off rewrites the manifests with the checkout's commit, so they alone
-# may differ from the commit.
+# commit and whether the checkout differs from it are read before the run,
+# and the closing lines of both reports are kept in
+# $(SIGNOFF_OUT)/release.txt. RELEASE_FLAGS=--record renews runs/signoff.csv
+# from the release run, after a change that moves the recorded figures.
+RELEASE_FLAGS ?=
+
 release:
-	@status=0; $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
-	{ echo "release of commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no -- . \
+	@state="release of commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no -- . \
 	    ':!views/*/manifest.txt' | grep -q . && echo +)"; \
+	status=0; $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)" || status=1; \
+	{ echo "$$state, sign-off flags: --release $(RELEASE_FLAGS)"; \
 	  for level in age_slice age_top; do echo "$$level:"; tail -n 3 $(SIGNOFF_OUT)/$$level.log 2>/dev/null \
 	    || echo "no sign-off log"; done; } > $(SIGNOFF_OUT)/release.txt; cat $(SIGNOFF_OUT)/release.txt; exit $$status
 

@@ -186,7 +186,7 @@ RELEASE_FLAGS ?=
 
 release:
 	@state="release of commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no -- . \
-	    ':!views/*/manifest.txt' | grep -q . && echo +)"; \
+	    ':!views/*/manifest.txt' | grep -q . && echo + || true)"; \
 	status=0; $(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)" || status=1; \
 	{ echo "$$state, sign-off flags: --release $(RELEASE_FLAGS)"; \
 	  for level in age_slice age_top; do echo "$$level:"; tail -n 3 $(SIGNOFF_OUT)/$$level.log 2>/dev/null \

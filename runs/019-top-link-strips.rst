@@ -35,8 +35,8 @@ estimate or extraction.
 ======  ============================================  ===============  ==================================
 Trial   Change                                        Stage, slack     Result
 ======  ============================================  ===============  ==================================
-T4      strips, ``buffer_ports`` on every port, dense  global route,    5,746 port buffers; the scale-out
-        mesh                                          -271.1 / -69.3   ports' output buffers crowded the
+T4      strips, ``buffer_ports`` on every port,       global route,    5,746 port buffers; the scale-out
+        dense mesh                                    -271.1 / -69.3   ports' output buffers crowded the
                                                                        south edge (142% at 379, 7 um)
 T4c     as T4, leaves bounded to 30 um, 24 registers  tree, +1.8 /     largest clock-pin slew at SS 128
                                                       +8.4             ps, against 144 ps

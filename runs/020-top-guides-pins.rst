@@ -39,7 +39,8 @@ T9      as run 019 with the port buffers            ECO, -40.3 / +13.3  1,349 fa
         dont_touch and the ECO's trim and margins                       after the ECO, whose reroute cost
                                                                         28 ps
 T10     T9's tree, global-route room cut by 15% on  final global        4,803 tracks of overflow: the spine
-        M2 to M7                                    route, -92.5 / +1.9 has no such room; stopped
+        M2 to M7                                    route, -92.5 /      has no such room; stopped
+                                                    +1.9
 T11     T9's placement, tree with a register clock  tree, -61.4 / +8.7  largest register clock slew 134 ps,
         slew limit of 95 ps                                             as before (130.5 ps); dropped
 T12     T9's placement, guides removed before the   tree, -0.3 / +8.8   tree skew 21.3 ps (82.3 ps), largest

@@ -731,11 +731,19 @@ again against the requirements. The findings not given in sections 5 and
        every line and branch and catching 29 of 30 (18 of 20 of control),
        but the slice's power then came from its first, directed run
        (52.2 mW against 65.7 mW from the all-gather workload), which the
-       top's power and drop take over. It stays an extra bench until it
-       has a full-rate workload run.
+       top's power and drop take over. A full-rate workload run was then
+       added to the slice bench, shaped on u_slice0's pins in the top's
+       workload (link rx and tx busy in 97% of cycles, crossbar reads in
+       13%, crossbar writes in 12%). As design bench it gave 57.9 to
+       59.7 mW in three versions, still short of 65.7 mW, and the
+       requirements take the activity for power from the top-level
+       testbench's sustained workload, so the top bench stays the design
+       bench and the slice's release bar stays at 25 of 30 until the top
+       bench shows more of the slice.
      - Slice whole sign-off with the slice bench as design bench (commit
        5a02751); a trial of the release on commit 7e04335 gave 24 of 30
-       with the top bench.
+       with the top bench; the slice's power on the workload run
+       (``--only power`` on run 024).
    * - 59
      - No top bench run reached the crossbar write skid's fourth entry,
        so mutants in its load (2 and 95 of the draw) survived the top

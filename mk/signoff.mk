@@ -146,10 +146,12 @@ SIGNOFF_FLAGS ?=
 
 # One sign-off run at a time, since a whole run needs most of the memory.
 # Only SIGNOFF PASS counts here, while the command itself exits 0 on OPEN.
+# The verdict is read from the log, so a failing level does not stop the
+# next one.
 signoff-runs:
 	@status=0; for level in age_slice age_top; do \
 	  mkdir -p $(SIGNOFF_OUT); \
-	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT)/$$level.log 2>&1 || true; \
 	  verdict=$$(tail -n 1 $(SIGNOFF_OUT)/$$level.log); echo "$$level: $$verdict"; \
 	  test "$$verdict" = "SIGNOFF PASS" || status=1; \
 	done; exit $$status

@@ -352,6 +352,25 @@ skid buffers of their own, from which they may use a second free bank in the
 same cycle. The order in which the streams use one bank is free, and data is
 never lost or reordered within a stream.
 
+An ingress write that waits issues its waiting beat together with the
+next one in the first cycle in which neither of their banks is taken. The
+crossbar read and the ingress write both walk the banks in beat order, so
+the crossbar reads of a slice hold its ingress write back by one beat at
+most, and a shard is staged at most one cycle late for them.
+
+A forwarded phase-1 shard that is staged while link egress is empty, with no
+beat at ``tx`` and none waiting to leave, is presented after a fixed
+latency. If its last beat moves on ``rx`` at clk_link edge n, ``tx_valid``
+rises with its first beat at edge n+17, whatever ``tx_ready``, so that beat
+can move at edge n+18. The 17 edges after n are the ingress skid entry, the
+bank write, the staging report, the forward queue, seven settling edges of
+the egress (design specification, section 3.2), the shard's selection, the
+egress skid entry, the bank read, the egress band register, the egress
+buffer and the ``tx`` register. The figure holds where no other access meets
+the shard's ingress write or its first egress read. Where crossbar reads
+meet only its ingress write, the first beat can move at edge n+19 at the
+latest.
+
 7.4 Scale-out send
 ------------------
 

@@ -574,11 +574,14 @@ module age_tb;
   int           egress_ready_percent = 100;
   bit           egress_started      [RINGS];
   bit           egress_valid_before [RINGS];
+  longint       egress_rise         [RINGS][int];
 
-  // A link whose egress has run dry starts a staged phase-1 shard after a
-  // fixed settling delay. The first shard of an operation always finds the
-  // egress dry, and bank conflicts can only lengthen the delay, so it is
-  // checked as a lower bound from the shard's last ingress beat.
+  // A forwarded shard that finds its egress empty can leave 18 cycles after
+  // its last ingress beat, or later where other bank accesses meet it
+  // (interface specification, section 7.3). The first shard of an
+  // operation always finds the egress empty, but the next shard's ingress
+  // write may hold its egress read back, so there the figure is a lower
+  // bound.
   localparam int EGRESS_START_CYCLES = 18;
 
   initial begin
@@ -669,6 +672,10 @@ module age_tb;
           && !egress_valid_before[j]) begin
         egress_check_start(j);
       end
+      // cycle in which a shard's first beat reached an empty egress
+      if ((link_tx_valid[j] === 1'b1) && !egress_valid_before[j] && (egress_beat[j] == 0)) begin
+        egress_rise[j][egress_shard[j]] = link_cycle;
+      end
       egress_valid_before[j] = (link_tx_valid[j] === 1'b1);
       if (checks_on && hold_check_on && egress_stalled[j] && (rst_link_n === 1'b1)) begin
         if ((link_tx_valid[j] !== 1'b1) || ({link_tx_last[j], link_tx_data[j]} !== egress_stalled_beat[j])) begin
@@ -710,6 +717,8 @@ module age_tb;
   int          peer_send_next       [RINGS];
   int          peer_down_age        [PORTS];
   int          peer_rx_drain_percent = 100;
+  bit          peer_credit_script   [PORTS];
+  bit          peer_script_bits     [PORTS][$];
 
   // send side, remote blocks that the engine receives
   int          peer_tx_credit       [PORTS];
@@ -752,6 +761,7 @@ module age_tb;
       peer_rx_errors[p]       = 0;
       peer_blocks_received[p] = 0;
       peer_down_age[p]        = 0;
+      peer_credit_script[p]   = 1'b0;
       peer_tx_credit[p]       = 0;
       peer_tx_position[p]     = 0;
       peer_tx_beat[p]         = 0;
@@ -872,11 +882,19 @@ module age_tb;
           end else begin
             peer_rx_outstanding[p]--;
           end
-          peer_rx_buffer[p]++;
+          if (!peer_credit_script[p]) peer_rx_buffer[p]++;
           progress_cycle = link_cycle;
           peer_take(p, so_tx_last[p], so_tx_data[p]);
         end
-        if (peer_rx_pending[p] > 0) begin
+        // A scripted peer grants one credit in each cycle that its script
+        // asks for, and takes the beats at once. Its usual credits wait
+        // until the script ends.
+        if (peer_credit_script[p]) begin
+          bit grant;
+          grant = (peer_script_bits[p].size() > 0) ? peer_script_bits[p].pop_front() : 1'b0;
+          so_tx_credit[p] <= grant;
+          if (grant) peer_rx_outstanding[p]++;
+        end else if (peer_rx_pending[p] > 0) begin
           so_tx_credit[p]       <= 1'b1;
           peer_rx_pending[p]--;
           peer_rx_outstanding[p]++;
@@ -1412,6 +1430,7 @@ module age_tb;
       pool_need[j].delete();
       pool_used[j] = 0;
       ingress_shard_end[j].delete();
+      egress_rise[j].delete();
       egress_started[j] = 1'b0;
     end
     for (int p = 0; p < PORTS; p++) begin

@@ -829,6 +829,119 @@
                        ingress_stalls[j]));
       end
     end
+
+    test_forward_latency();
+  endtask
+
+  // ==========================================================================
+  // Forwarding latency under a send
+  // ==========================================================================
+  int latency_reads = 0;
+
+  // One shard on link 0 into an empty egress. Port 0's peer grants a
+  // credit, so that slice 0 reads one beat of its sent block, in each cycle
+  // of the shard from cycle `first` to two cycles after its last beat,
+  // except in cycle `gap`. The reads end well before the shard's first
+  // egress read.
+  task automatic latency_shard(int first, int gap, output int latency);
+    int     shard_number;
+    longint deadline;
+
+    // empty egress
+    deadline = link_cycle + 2000;
+    while (((egress_shard[0] != ingress_index[0] / SHARD_BEATS) || (link_tx_valid[0] === 1'b1))
+           && (link_cycle < deadline)) begin
+      wait_link(1);
+    end
+    if (link_cycle >= deadline) fail($sformatf("link 0 egress did not empty%s", progress_text()));
+    wait_link(4);
+
+    // shard and credits from the same cycle
+    sync_link();
+    shard_number     = ingress_index[0] / SHARD_BEATS;
+    ingress_limit[0] = ingress_index[0] + SHARD_BEATS;
+    for (int cycle = 0; cycle < SHARD_BEATS + 2; cycle++) begin
+      bit grant;
+      grant = (cycle >= first) && (cycle != gap);
+      peer_script_bits[0].push_back(grant);
+      if (grant) latency_reads++;
+    end
+
+    deadline = link_cycle + 2000;
+    while (!egress_rise[0].exists(shard_number) && (link_cycle < deadline)) wait_link(1);
+    latency = 0;
+    if (!egress_rise[0].exists(shard_number) || !ingress_shard_end[0].exists(shard_number)) begin
+      fail($sformatf("link 0 shard %0d was not forwarded%s", shard_number, progress_text()));
+    end else begin
+      latency = int'(egress_rise[0][shard_number] - ingress_shard_end[0][shard_number]);
+    end
+  endtask
+
+  task automatic check_latency(int latency, string what);
+    $display("[%0t] link 0 %s: first tx beat %0d cycles after the last rx beat", $time, what, latency);
+    if ((latency < EGRESS_START_CYCLES) || (latency > EGRESS_START_CYCLES + 1)) begin
+      fail($sformatf("link 0 %s: first tx beat %0d cycles after the last rx beat, expected %0d or %0d",
+                     what, latency, EGRESS_START_CYCLES, EGRESS_START_CYCLES + 1));
+    end
+  endtask
+
+  // Slice 0 sends its first block on port 0 alone, read only as port 0's
+  // peer grants credits, while link 0 brings one shard at a time into an
+  // empty egress. The reads start at each offset to the ingress write, and
+  // the offset whose reads walk the banks in step with it, which stages the
+  // shard a cycle late, is then paused for one cycle at each of eight
+  // places. No shard may be staged two cycles late.
+  task automatic test_forward_latency();
+    age_config c;
+    int        latency;
+    int        first;
+    int        in_step;
+
+    c = small_config(3, 0, 0);
+    c.period_log2 = 2'd3;
+    c.port_map    = 8'hFE;
+    sync_link();
+    peer_credit_script[0] = 1'b1;
+    so_peer_up[0] = 1'b0;
+    wait_link(32);
+    so_peer_up[0] = 1'b1;
+    wait_link(64);
+    begin_operation(c, 1'b1, 1'b0);
+    sync_link();
+    for (int j = 0; j < RINGS; j++) begin
+      ingress_limit[j] = (j == 0) ? BLOCK_BEATS : model.ingress_total();
+      ingress_mode[j]  = MODE_OPERATION;
+    end
+    latency_reads = 0;
+
+    // block 0 staged, released and forwarded, its send waiting for credits
+    for (int i = 0; i < 200 && (egress_shard[0] < BLOCK_SHARDS); i++) wait_link(8);
+    if (egress_shard[0] < BLOCK_SHARDS) fail($sformatf("link 0 did not forward its first block%s", progress_text()));
+
+    // The read's bank follows the beats read so far, so the first read is
+    // moved with them to try each offset to the ingress write once.
+    in_step = -1;
+    for (int offset = 0; offset < 8; offset++) begin
+      first = 16 + (offset + latency_reads) % 8;
+      latency_shard(first, -1, latency);
+      check_latency(latency, $sformatf("shard with reads from cycle %0d", first));
+      if (latency == EGRESS_START_CYCLES + 1) in_step = offset;
+    end
+    if (in_step < 0) fail("no offset of the reads held the ingress write back");
+
+    for (int pause = 0; pause < 8; pause++) begin
+      first = 16 + (in_step + latency_reads) % 8;
+      latency_shard(first, first + 1 + pause, latency);
+      check_latency(latency, $sformatf("shard with reads from cycle %0d paused in cycle %0d", first,
+                                       first + 1 + pause));
+    end
+    $display("slice 0 read %0d beats of its sent block during the latency shards", latency_reads);
+
+    // port 0's peer grants its buffer again and the send completes
+    sync_link();
+    peer_credit_script[0] = 1'b0;
+    peer_script_bits[0].delete();
+    finish_operation(40000);
   endtask
 
   // ==========================================================================

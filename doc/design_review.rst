@@ -732,7 +732,8 @@ again against the requirements. The findings not given in sections 5 and
        but the slice's power then came from its first, directed run
        (52.2 mW against 65.7 mW from the all-gather workload), which the
        top's power and drop take over. It stays an extra bench until it
-       has a full-rate workload run.
+       has a full-rate workload run. (Row 62: 11 and 23 do show at the
+       top's ports, and the top bench alone now catches 27 of 30.)
      - Slice whole sign-off with the slice bench as design bench (commit
        5a02751); a trial of the release on commit 7e04335 gave 24 of 30
        with the top bench.
@@ -768,3 +769,25 @@ again against the requirements. The findings not given in sections 5 and
      - Open: state the fields' value between pulses in the interface
        specification, then check it in the slice bench.
      - None yet.
+   * - 62
+     - The top bench held the forwarding delay of a shard only to a lower
+       bound, and no rule limited how long the crossbar reads may hold the
+       ingress write back. The paired-ingress mutants (11 and 23 of the
+       draw) miss the pair issue after a one-cycle pause of the reads and
+       stage a shard two cycles late, which the top bench could not tell
+       from its normal spread.
+     - medium
+     - The interface specification, section 7.3, gives the latency from
+       a shard's last rx beat to its first tx beat on an empty egress
+       (18 cycles) and limits the crossbar reads' hold on the ingress
+       write to one beat. The ``reserve`` run ends with
+       slice 0 sending alone on port 0, whose peer paces the reads by
+       its credits, while link 0 brings one shard at a time into an
+       empty egress: each offset of the reads to the ingress write, then
+       the offset in step paused once at each of eight places, and each
+       shard must leave 18 or 19 cycles after its last rx beat. Mutant 11
+       left at 20 once and mutant 23 three times. Of the draw, 12 needs
+       a state that the skids rule out, and 17 and 29 stay hidden by the
+       top's 4-cycle flush and token restore.
+     - ``test=reserve``; the slice's mutants with the top bench alone:
+       27 of 30 (90%), 17 of 20 of control, against 25 of 30 before.

@@ -445,9 +445,10 @@ and 384.9 ps at SS, TT and FF for the slice and 1,704.6, 1,211.3 and
 - The budgets assume that the chip's tree allows for the engine's clock
   arrival (section 4), and the scale-out channel is bounded by the credit
   loop (section 6.3).
-- Release 1.0 has not been made; the slice's release bars fail on its
-  mutant draw by the top bench alone (83.3% against 85%), a test weakness,
-  not a design change.
+- Release 1.0 has not been made. The slice's mutant draw by the top bench
+  alone, which a release counts, was 83.3% against 85%, a test weakness and
+  not a design fault; it is 90% with the forwarding latency check
+  (design review, row 62), and no release run has been made since.
 
 11. Open items
 ==============

@@ -35,6 +35,9 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.sum
 CTS_TOOL_ARGS_age_top := -sink_clustering_max_diameter 30 -sink_clustering_size 24
 CTS_TOOL_ARGS = -max_skew 25 $(CTS_TOOL_ARGS_$(LEVEL))
 
+# Hold repair keeps nothing in hand at ends that already meet its margin.
+HOLD_TOOL_ARGS := -hold_missed_only
+
 # A detailed route that does not close is stopped after 40 minutes.
 ROUTE_TOOL_ARGS := -droute_time_limit 2400
 

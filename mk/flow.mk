@@ -38,13 +38,14 @@ SDC_SOURCED  ?= $(wildcard sdc/$(LEVEL)_ports.sdc)
 VT_FLAVOURS  ?= LVT RVT
 BLOCK_VIEWS  := $(foreach block,$(HARD_BLOCKS),$(wildcard $(BUILD)/$(block)/views/$(block)*))
 
-# Options of the layout tool's own for the tree builder, the router and
-# extraction
+# Options of the layout tool's own for the tree builder, hold repair, the
+# router and extraction
 CTS_TOOL_ARGS     ?=
+HOLD_TOOL_ARGS    ?=
 ROUTE_TOOL_ARGS   ?=
 EXTRACT_TOOL_ARGS ?=
 
-export CTS_TOOL_ARGS ROUTE_TOOL_ARGS EXTRACT_TOOL_ARGS LEVEL THREADS RTL_FILES INCLUDE_DIRS BLACKBOXES SYNTH_PARAMS SDC_FILE \
+export CTS_TOOL_ARGS HOLD_TOOL_ARGS ROUTE_TOOL_ARGS EXTRACT_TOOL_ARGS LEVEL THREADS RTL_FILES INCLUDE_DIRS BLACKBOXES SYNTH_PARAMS SDC_FILE \
        SDC_SHIFT VT_FLAVOURS FLOW_LEVEL HARD_BLOCKS BUILD
 
 # ----------------------------------------------------------------------------

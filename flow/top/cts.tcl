@@ -268,18 +268,20 @@ foreach clock {clk_link clk_ft clk_fab} {
 # the root and for each row ahead of its driver.
 #
 # Lead targets. Leads are measured at each corner from the mean register
-# arrival, as sign-off's port budgets are. At SS the target is the slice's
-# insertion less the 5% OCV of the SDC on the mean arrival and on the pin's
-# arrival (about 55 ps): setup into the slices counts from the top's late
-# arrival to the pin's early one, the slice's own budgets leave that out,
-# and no buffer at the top can mend those paths. At FF the lead follows from
-# the same stages (the top's stages shrink from SS to FF by about 0.5 and
-# the slice's insertion by 0.578), and hold into the slices is mended by
-# the hold buffers in the link strips. On run 020's placement the routed
-# leads came 27 to 76 ps short of the slice's insertion at FF, and sign-off
-# read 20.5 ps of setup at SS and 7.2 ps of hold at FF on link_tx_ready
-# after the ECO. Leads matched to the bare insertion at SS, with their FF
-# miss held within 5% of the period, left that setup 18 ps short.
+# arrival, as sign-off's port budgets are, and the target at SS is the
+# slice's bare insertion. The OCV on the top's clock path to the slice pin
+# is carried by the slice's link budget (run 024), so the 55 ps that runs
+# 024 and 025 also took off the lead counted it twice: their leads came 23
+# to 51 ps short of the insertion at FF, and the hold buffers that the top
+# then put before link_tx_ready cost 8.6 ps of flat setup at SS.
+#
+# At FF the leads follow from the same stages, and on trial T26 they still
+# came 1 to 34 ps short, the north row (row 3) most. The spine's repeated wire hardly changes
+# between corners, so a row's lead scales from SS to FF by 0.46 (north row,
+# four hops, no row stage) to 0.56 (south row, one hop, seven), against
+# 0.545 for the slice's insertion. The cells at hand scale by 0.44 to 0.69,
+# so a stage mix that set both corners would add well over 100 ps to the
+# insertion; the hold repair at the link inputs covers the shortfall.
 proc place_new {block master_name name x y} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -352,12 +354,8 @@ proc row_leads {row_inputs} {
     return $leads
 }
 
-set ocv_late 0.05
 proc lead_target {leads row} {
-    global slice_insertion ocv_late
-    set mean [dict get $leads mean slow]
-    set pin [expr {$mean - [dict get $leads $row slow]}]
-    return [expr {[dict get $slice_insertion slow] - $ocv_late * ($mean + $pin)}]
+    return [dict get $::slice_insertion slow]
 }
 proc lead_miss {leads row} {
     return [expr {abs([dict get $leads $row slow] - [lead_target $leads $row])}]
@@ -465,9 +463,14 @@ unset_case_analysis [get_ports scan_en]
 # Repair at SS and FF
 # ----------------------------------------------------------------------------
 
+# Hold repair pads no end that already meets its margin (HOLD_TOOL_ARGS).
+# Padding spent the setup of ends that had plenty: on trial T27 the route
+# stage put 12 hold buffers (430 ps at SS) on link3_tx_data[144], which held
+# 20 ps at FF without them, and on trial T26 such buffers left
+# link2_tx_data[4] 1.6 ps short in flat timing.
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 6 -setup_margin 0
+repair_timing -hold -hold_margin 6 -setup_margin 0 {*}$::env(HOLD_TOOL_ARGS)
 detailed_placement
 check_placement -verbose
 global_connect

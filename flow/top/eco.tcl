@@ -126,7 +126,7 @@ read_spef $routed_spef
 trim_hold_buffers $hold_aim 16.0 8
 repair_design -slew_margin 15
 repair_timing -setup -setup_margin $setup_aim -few_cells -skip_cell_moves
-repair_timing -hold -hold_margin $hold_aim -setup_margin 0 -few_cells -skip_cell_moves
+repair_timing -hold -hold_margin $hold_aim -setup_margin 0 -few_cells -skip_cell_moves {*}$::env(HOLD_TOOL_ARGS)
 
 # ----------------------------------------------------------------------------
 # Last sign-off misses

@@ -50,7 +50,7 @@ for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin 15
     repair_timing -setup -setup_margin 10
-    repair_timing -hold -hold_margin 6 -setup_margin 0
+    repair_timing -hold -hold_margin 6 -setup_margin 0 {*}$::env(HOLD_TOOL_ARGS)
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
     estimate_parasitics -global_routing
@@ -72,7 +72,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
     global_route -start_incremental
     repair_design -slew_margin 15
     repair_timing -setup -setup_margin 10
-    repair_timing -hold -hold_margin 6 -setup_margin 0
+    repair_timing -hold -hold_margin 6 -setup_margin 0 {*}$::env(HOLD_TOOL_ARGS)
     detailed_placement
     global_route -end_incremental -congestion_report_file $report_dir/route_congestion.rpt
     estimate_parasitics -global_routing

@@ -418,6 +418,7 @@ puts [format "cts: register tree delayed by %d stages, mean arrival %.1f ps at S
 # Row stages for each early row
 dict for {row entry} $row_inputs {
     lassign $entry input inst pin_y stages feed
+    set row_stages {}
     for {set pass 0} {$pass < 40} {incr pass} {
         set miss [lead_miss $leads $row]
         set stage [add_stage BUFx2_ASAP7_75t_R slice_clock_row${row}_delay$stages $spine_x $pin_y $feed $input]
@@ -428,11 +429,61 @@ dict for {row entry} $row_inputs {
             break
         }
         lappend trunk_cells $stage
+        lappend row_stages $stage
         set input [$stage findITerm A]
         incr stages
         set leads $trial
     }
-    dict set row_inputs $row [list $input $inst $pin_y $stages $feed]
+    dict set row_inputs $row [list $input $inst $pin_y $stages $feed $row_stages]
+}
+
+# A BUFx2 stage moves the lead by about 23 ps at SS, and the north row of
+# trial T26 was left 13 ps short. Stages swapped to the LVT BUFx2, about
+# 5 ps faster, take the rest. A row whose lead is still long first takes
+# one stage more and keeps it only if the swaps then bring it nearer.
+proc swap_stages {row_stages row} {
+    global leads row_inputs
+    set swapped 0
+    foreach stage [lreverse $row_stages] {
+        set miss [lead_miss $leads $row]
+        $stage swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+        set trial [row_leads $row_inputs]
+        if {[lead_miss $trial $row] >= $miss} {
+            $stage swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+            set leads [row_leads $row_inputs]
+            break
+        }
+        set leads $trial
+        incr swapped
+    }
+    return $swapped
+}
+set lvt_stages [dict create]
+dict for {row entry} $row_inputs {
+    lassign $entry input inst pin_y stages feed row_stages
+    set miss [lead_miss $leads $row]
+    set extra ""
+    if {[dict get $leads $row slow] > [lead_target $leads $row]} {
+        set extra [add_stage BUFx2_ASAP7_75t_R slice_clock_row${row}_delay$stages $spine_x $pin_y $feed $input]
+        set leads [row_leads $row_inputs]
+        lappend row_stages $extra
+    }
+    set swapped [swap_stages $row_stages $row]
+    if {$extra ne "" && [lead_miss $leads $row] >= $miss} {
+        foreach stage [lrange [lreverse $row_stages] 0 [expr {$swapped - 1}]] {
+            $stage swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+        }
+        remove_stage $extra $feed $input
+        set leads [row_leads $row_inputs]
+        set row_stages [lrange $row_stages 0 end-1]
+        set swapped 0
+    } elseif {$extra ne ""} {
+        lappend trunk_cells $extra
+        set input [$extra findITerm A]
+        incr stages
+    }
+    dict set lvt_stages $row $swapped
+    dict set row_inputs $row [list $input $inst $pin_y $stages $feed $row_stages]
 }
 detailed_placement
 set leads [row_leads $row_inputs]
@@ -440,6 +491,7 @@ dict for {row entry} $row_inputs {
     lassign $entry input inst pin_y stages
     puts [format "cts: slice row %d, %d delay stages, lead %.1f ps at SS for %.1f, %.1f ps at FF against an insertion of %.1f" \
         $row $stages [dict get $leads $row slow] [lead_target $leads $row] [dict get $leads $row fast] [dict get $slice_insertion fast]]
+    puts [format "cts: slice row %d, %d of its stages LVT" $row [dict get $lvt_stages $row]]
 }
 
 foreach inst [concat $tree_cells $trunk_cells] {

@@ -101,10 +101,13 @@ proc trim_hold_buffers {hold_keep buffer_fast rounds} {
 # Only the cells of failing paths change, and none moves, so that few nets
 # lose their routes.
 #
-# Hold aim 4 ps. On run 020's routes this view read hold at FF at most
+# Hold aim 7 ps. On run 020's routes this view read hold at FF at most
 # 0.6 ps better than sign-off on all but one of 20,772 ends (3.7 ps on one
 # with 72 ps of slack), and flat timing across the hierarchy read hold into
-# the slices 2.5 ps worse than sign-off (run 019).
+# the slices 2.5 ps worse than sign-off (run 019). Hold repair pads no end
+# beyond its aim, so the aim itself covers that: an aim of 4 ps left the
+# north row's link_rx_data pins at 4.3 ps here and 1.8 ps in flat timing
+# (trial T28).
 #
 # Setup aim 5 ps. This view read setup at SS at most 0.14 ps better than
 # sign-off, and flat timing read the scale-out receive pins 4.9 ps worse
@@ -119,7 +122,7 @@ proc trim_hold_buffers {hold_keep buffer_fast rounds} {
 # against 0.3366 ns at u_slice3/link_tx_data[111], run 020). After the
 # reroute of a trial on run 020's routes no pin but the slices' link outputs
 # and the strip buffers behind them stood above 85% of the limit.
-set hold_aim  4.0
+set hold_aim  7.0
 set setup_aim 5.0
 global_route -start_incremental
 read_spef $routed_spef

@@ -276,12 +276,13 @@ foreach clock {clk_link clk_ft clk_fab} {
 # then put before link_tx_ready cost 8.6 ps of flat setup at SS.
 #
 # At FF the leads follow from the same stages, and on trial T26 they still
-# came 1 to 34 ps short, the north row (row 3) most. The spine's repeated wire hardly changes
-# between corners, so a row's lead scales from SS to FF by 0.46 (north row,
-# four hops, no row stage) to 0.56 (south row, one hop, seven), against
-# 0.545 for the slice's insertion. The cells at hand scale by 0.44 to 0.69,
-# so a stage mix that set both corners would add well over 100 ps to the
-# insertion; the hold repair at the link inputs covers the shortfall.
+# came 1 to 34 ps short, the north row (row 3) most. The spine's repeated
+# wire hardly changes between corners, so a row's lead scales from SS to FF
+# by 0.46 (north row, four hops, no row stage) to 0.56 (south row, one hop,
+# seven), against 0.545 for the slice's insertion. The cells at hand scale
+# by 0.44 to 0.69, so a stage mix that set both corners would add about
+# 110 ps or more to the insertion. The hold repair at the link inputs
+# covers the shortfall instead.
 proc place_new {block master_name name x y} {
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -439,8 +440,9 @@ dict for {row entry} $row_inputs {
 
 # A BUFx2 stage moves the lead by about 23 ps at SS, and the north row of
 # trial T26 was left 13 ps short. Stages swapped to the LVT BUFx2, about
-# 5 ps faster, take the rest. A row whose lead is still long first takes
-# one stage more and keeps it only if the swaps then bring it nearer.
+# 7 ps faster at SS and 2 ps at FF, take the rest. A row whose lead is
+# still long first takes one stage more and keeps it only if the swaps then
+# bring it nearer.
 proc swap_stages {row_stages row} {
     global leads row_inputs
     set swapped 0
@@ -517,7 +519,7 @@ unset_case_analysis [get_ports scan_en]
 
 # Hold repair pads no end that already meets its margin (HOLD_TOOL_ARGS).
 # Padding spent the setup of ends that had plenty: on trial T27 the route
-# stage put 12 hold buffers (430 ps at SS) on link3_tx_data[144], which held
+# stage put 12 hold buffers (440 ps at SS) on link3_tx_data[144], which held
 # 20 ps at FF without them, and on trial T26 such buffers left
 # link2_tx_data[4] 1.6 ps short in flat timing.
 repair_design

@@ -11,8 +11,9 @@ lead targets at SS (T26 at the bare insertion, T27 halfway) moved the miss
 between the inputs and the outputs of the slices. Trials T28 and T29 rebuilt
 the top from its tree stage on the slice of run 024, with the stages of
 commits 993f279 (T28) and 29cfa38 (T29) at four threads, in 9 and 13
-minutes. They are trials in a separate build, and their layouts are not
-committed.
+minutes. The tree stage of commit 9132dff, whose changes are in comments
+only, rebuilt T29's tree-stage database unchanged, so its later stages
+stood. The trials' layouts are in a separate build and are not committed.
 
 Cause
 =====
@@ -136,6 +137,8 @@ flow's extraction, which read 4.3 ps worse into the slices than sign-off's
 parasitics (-8.6 ps). The top's worst setup on T28 and T29 is
 ``link7_tx_ready`` into u_slice7 and its worst hold ``link0_tx_ready`` into
 u_slice0; on T27 the worst setup was the padded ``link3_tx_data[144]``.
+T29's cell area is 8,152.1 um2 in 63,890 cells, against 8,452.7 um2 in
+67,934 cells on run 025.
 
 On T29 both sessions pass, and the worst paths are the following:
 

@@ -129,9 +129,12 @@ stage_files = $(STAGE_INPUT_$(1)) $(FLOW_LEVEL)/$(firstword $(subst -, ,$(1))).t
   $(wildcard $(FLOW_LEVEL)/timing.tcl) $(SDC_FILE) $(wildcard $(SDC_SHIFT)) $(SDC_SOURCED) $(wildcard $(FLOW_LEVEL)/*.json) $(MACRO_LEF_LIST) $(MACRO_LIB_LIST) \
   $(BLOCK_VIEWS)
 
+# The stamp holds the layout tool's own options as well, so that a change of
+# them alone rebuilds the stages.
 $(foreach stage,$(LAYOUT_STAGES) $(REPORT_STAGES),$(eval \
 $(OUT)/$(stage).sum: $$(call stage_files,$(stage)) FORCE ; \
-  $$(call stamp,$$(call stage_files,$(stage)),$(stage) $(VT_FLAVOURS) $(LAYOUT_STAGES))))
+  $$(call stamp,$$(call stage_files,$(stage)),$(stage) $(VT_FLAVOURS) $(LAYOUT_STAGES) \
+    $$(CTS_TOOL_ARGS) $$(HOLD_TOOL_ARGS) $$(ROUTE_TOOL_ARGS) $$(EXTRACT_TOOL_ARGS))))
 
 floorplan: $(OUT)/floorplan.odb
 stitch:    $(OUT)/stitch.odb

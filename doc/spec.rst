@@ -588,12 +588,19 @@ timing on runs 021 and 023), 44.3 ps apart, which the slice alone never
 sees. With the 370 ps budget of runs 021 to 023 the slice met its own budget
 by 34.1 ps and flat timing missed by 9.9 ps on ``linkN_tx_ready``; the
 allowance is 45 ps. The spine budgets need none, since both ends there are
-registers of one tree. On runs 024 and 025 the allowance was taken up at
-the top: the slice clock lead (section 4.1) comes short of the slice's
-insertion at FF, so the top's hold repair puts 102 ps of buffers before
-each ``link_tx_ready`` pin, and flat timing still misses by 8.6 ps. The lead
-has to track the slice's insertion at SS and FF alike (the record of runs
-024 and 025).
+registers of one tree. Since the budget carries this OCV, the top sets
+each slice row's clock lead at SS to the slice's bare insertion (350.6 ps on
+run 024), with no cut of its own. On runs 024 and 025 the top still took
+55 ps off the lead, so the leads came 23 to 51 ps short of the slice's
+insertion at FF, the top's hold repair put up to 102 ps of buffers before
+each ``link_tx_ready`` pin, and flat timing missed by 8.6 ps. The rows'
+leads cannot match the insertion at SS and FF alike, because the spine's
+wire scales less between corners than the slice's tree (0.46 to 0.56
+against 0.545), so the north row's lead stays about 30 ps short at FF and
+hold repair at its link inputs covers that. Hold repair at the top pads no
+end that already meets its margin; padding had put up to 12 hold buffers
+on link outputs that met hold by 20 ps. On run 026 flat timing passes at SS
+and FF with the flow's extraction (record of run 026).
 
 ``link_tx_ready`` has no pin register (section 3.2), so its path to the
 output register's clock gate and the egress buffer's pointers must fit in

@@ -1,6 +1,6 @@
-=============================================================
-Trials T28 and T29: the slice clock lead and link hold repair
-=============================================================
+====================================================================
+Run 026 (trials T28, T29): the slice clock lead and link hold repair
+====================================================================
 
 The top's clk_link trunk reaches each slice row's ``clk_link`` pins ahead of
 the top's mean register arrival by the lead, which the tree stage sets at SS
@@ -13,7 +13,9 @@ the top from its tree stage on the slice of run 024, with the stages of
 commits 993f279 (T28) and 29cfa38 (T29) at four threads, in 9 and 13
 minutes. The tree stage of commit 9132dff, whose changes are in comments
 only, rebuilt T29's tree-stage database unchanged, so its later stages
-stood. The trials' layouts are in a separate build and are not committed.
+stood. Run 026 is T29 built by the committed stages of commit 166af5f with
+``THREADS=8`` (``make LEVEL=age_slice gds views``, then ``make top-gds``):
+the slice came out as run 024 and the top's DEF equals T29's byte for byte.
 
 Cause
 =====

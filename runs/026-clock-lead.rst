@@ -181,14 +181,50 @@ mean would shorten every lead by about 40 ps at SS and 25 ps at FF, moving
 the window of ``link_tx_ready`` towards hold at FF and adding hold buffers
 on every row's ``link_rx_data``. It was not tried.
 
+Sign-off checks on run 026
+==========================
+
+``signoff run signoff/age_top.toml --only parasitics,slack,electrical,clocks``
+on run 026 (two cores, beside the release run) passed parasitics, slack (36
+of 36 items) and electrical; its clocks check had not ended at the time of
+this record. The worst slacks of its timing sessions are the following, in
+ps.
+
+=========  ==========  ==========  ==========
+Mode       Setup SS    Hold FF     Hold SS
+=========  ==========  ==========  ==========
+func       +13.1       +6.7        +26.8
+shift      +216.6      +6.7        +26.8
+=========  ==========  ==========  ==========
+
+Run 025 read +13.7 ps setup and +5.2 ps hold in its whole run. Flat timing
+with those parasitics and the slice's from its release run (``make
+flat-timing-SESSION CHECK_OUT=build/checks_r026`` with the sign-off
+netlists and SPEF) passes in every session:
+
+==========  =========  =========  ============  ============  ============  ============
+Session     setup      hold       setup into    hold into     setup out of  hold out of
+                                  slices        slices        slices        slices
+==========  =========  =========  ============  ============  ============  ============
+func SS     +25.7 ps   +14.1 ps   +25.7 ps      +42.9 ps      +53.4 ps      +88.4 ps
+func FF     +195.9 ps  +2.5 ps    +264.6 ps     +2.5 ps       +339.4 ps     +26.2 ps
+shift SS    +381.1 ps  +32.3 ps   +8,809 ps     +68.2 ps      +8,840 ps     +134.1 ps
+shift FF    +674.7 ps  +6.8 ps    +9,057 ps     +6.8 ps       +9,121 ps     +54.4 ps
+==========  =========  =========  ============  ============  ============  ============
+
+The worst hold at func FF is ``link0_rx_data[201]`` into u_slice0 (north
+row), 2.5 ps, against 5.6 ps with the flow's extraction. The worst setup
+at func SS, +25.7 ps, is shared by a path inside the top's register port
+and the slices' ``link_tx_ready`` inputs.
+
 Not checked
 ===========
 
 Flat timing in the shift mode on T29, with the flow's extraction, also
 passed: setup +381.1 ps and hold +32.1 ps at SS, hold +7.9 ps at FF (into
-the slices) and setup +674.7 ps. Neither trial had a sign-off run: flat
-timing with sign-off's parasitics and the top's whole sign-off (slack,
-electrical, IR drop and the rest) were not run. Fewer hold buffers (3,334
+the slices) and setup +674.7 ps. The top's whole sign-off on run 026 (IR
+drop, clocks, DRC, LVS, routing, the function checks and the rest) has not
+been run. Fewer hold buffers (3,334
 against 7,667) should lower the drop in the link strips, where run 025's
 worst points were, but no IR analysis was run. The flat timing script was
 not changed.

@@ -185,10 +185,11 @@ Sign-off checks on run 026
 ==========================
 
 ``signoff run signoff/age_top.toml --only parasitics,slack,electrical,clocks``
-on run 026 (two cores, beside the release run) passed parasitics, slack (36
-of 36 items) and electrical; its clocks check had not ended at the time of
-this record. The worst slacks of its timing sessions are the following, in
-ps.
+on run 026 (two cores, beside the release run) passed all four: parasitics,
+slack (36 of 36 items), electrical and clocks (22 of 22 items; port skew at
+most 12.7 ps at func SS against 47.1 ps, clock-pin slew at most 30.7 ps at
+TT, mean clk_link arrival 689.1 ps at SS). The worst slacks of its timing
+sessions are the following, in ps.
 
 =========  ==========  ==========  ==========
 Mode       Setup SS    Hold FF     Hold SS

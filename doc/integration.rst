@@ -17,10 +17,10 @@ in the Limavady-AGE interface specification, and the internal design in the
 Limavady-AGE design specification. This note gives what the chip integrator
 needs beyond them to place and connect the engine.
 
-Both levels give SIGNOFF PASS in their whole sign-off runs, and flat timing
-across the hierarchy still misses by 8.6 ps (section 10), so the engine is
-not signed off as a whole. The figures below name the run whose layout
-gave them. The slice layout is that of run 024 and the top layout that of
+This note describes release 1.0 (commit 3c8e3dc), on which both levels
+give SIGNOFF PASS with the release bars. Flat timing across the hierarchy
+misses by 8.6 ps on its layouts (section 10), so the engine is not clean as
+a whole. The figures below name the run whose layout gave them. The slice layout is that of run 024 and the top layout that of
 run 025. Where a figure has not been measured on these layouts, the text says
 so.
 
@@ -432,11 +432,12 @@ and 384.9 ps at SS, TT and FF for the slice and 1,704.6, 1,211.3 and
 10. Known limits
 ================
 
-- Both levels give SIGNOFF PASS in their whole sign-off runs (slice on
-  run 024, top on run 025), but flat timing across the hierarchy misses
-  setup at func SS by 8.6 ps on link4_tx_ready into u_slice4's data clock
-  gate, so the engine as a whole is not signed off. Every other path of
-  every mode and corner meets setup and hold flat.
+- Both levels give SIGNOFF PASS with the release bars (slice on run 024,
+  top on run 025), but flat timing across the hierarchy misses setup at
+  func SS by 8.6 ps on link4_tx_ready into u_slice4's data clock gate.
+  Every other path of every mode and corner meets setup and hold flat. A
+  top built after the release (run 026) passes flat timing and has not had
+  its whole sign-off.
 - The timing views cover the functional mode only. The shift mode has
   constraints but no timing view.
 - The top's Liberty views are built by ``make handoff`` and not committed.
@@ -445,10 +446,6 @@ and 384.9 ps at SS, TT and FF for the slice and 1,704.6, 1,211.3 and
 - The budgets assume that the chip's tree allows for the engine's clock
   arrival (section 4), and the scale-out channel is bounded by the credit
   loop (section 6.3).
-- Release 1.0 has not been made. The slice's mutant draw by the top bench
-  alone, which a release counts, was 83.3% against 85%, a test weakness and
-  not a design fault; it is 90% with the forwarding latency check
-  (design review, row 62), and no release run has been made since.
 
 11. Open items
 ==============
@@ -462,8 +459,9 @@ Item               Figure
 flat timing,       flat setup at func SS was -8.6 ps on runs 024 and 025, on
 setup              link4_tx_ready into u_slice4's data clock gate, behind
                    102 ps of the top's hold buffers; met at func FF, shift
-                   SS and shift FF, and hold met everywhere. The slice clock
-                   lead comes short of the slice's insertion at FF, which
-                   calls for those buffers; a lead that tracks the insertion
-                   at both corners is the next fix.
+                   SS and shift FF, and hold met everywhere. The top's lead
+                   took off an OCV that the slice's budget already carries,
+                   and its hold repair padded the link pins. Run 026 mends
+                   both and passes flat at func SS (+25.7 ps) and func FF
+                   (hold +2.5 ps); its whole sign-off has not been run.
 =================  =============================================================

@@ -141,7 +141,10 @@ signoff-build:
 	$(MAKE) --no-print-directory LEVEL=age_slice THREADS=$(SIGNOFF_THREADS) top-gds
 	$(MAKE) --no-print-directory handoff
 
-# SIGNOFF_FLAGS=--release applies the release bars (make release).
+# SIGNOFF_FLAGS=--release applies the release bars (make release), and
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the recorded figures. The two are refused together: a release compares its
+# figures with the record, so the record is written in a run of its own.
 SIGNOFF_FLAGS ?=
 
 # One sign-off run at a time, since a whole run needs most of the memory.
@@ -182,8 +185,8 @@ own-checks:
 # and the own checks, from a checkout whose build folder starts empty. The
 # commit and whether the checkout differs from it are read before the run,
 # and the closing lines of both reports are kept in
-# $(SIGNOFF_OUT)/release.txt. RELEASE_FLAGS=--record renews runs/signoff.csv
-# from the release run, after a change that moves the recorded figures.
+# $(SIGNOFF_OUT)/release.txt. RELEASE_FLAGS adds sign-off flags; --record
+# is not one of them (see SIGNOFF_FLAGS).
 RELEASE_FLAGS ?=
 
 release:

@@ -17,12 +17,14 @@ in the Limavady-AGE interface specification, and the internal design in the
 Limavady-AGE design specification. This note gives what the chip integrator
 needs beyond them to place and connect the engine.
 
-This note describes release 1.0 (commit 3c8e3dc), on which both levels
-give SIGNOFF PASS with the release bars. Flat timing across the hierarchy
-misses by 8.6 ps on its layouts (section 10), so the engine is not clean as
-a whole. The figures below name the run whose layout gave them. The slice layout is that of run 024 and the top layout that of
-run 025. Where a figure has not been measured on these layouts, the text says
-so.
+This note describes the final layouts, slice run 024 and top run 026,
+whose views are committed in ``views/``. Both levels give SIGNOFF PASS in
+whole runs in both modes on them, and flat timing across the hierarchy
+passes (section 10). The latest release, release 1.0 (commit 3c8e3dc),
+holds the same slice and the earlier top of run 025, whose flat timing
+misses setup by 8.6 ps; run 026 has no release yet. The figures below name
+the run whose layout gave them. Where a figure has not been measured on
+these layouts, the text says so.
 
 2. Outline and pins
 ===================
@@ -47,7 +49,8 @@ buffers and the register port.
 -----------
 
 Every signal pin lies on the outline. The following table gives the pin
-groups by edge, as the abstract of run 025 places them. Positions are pin
+groups by edge, as the abstract of run 026 places them (the same pins as
+run 025's). Positions are pin
 centres along the edge, from the south-west corner.
 
 ==============================  =====  =====  =====  ========================
@@ -112,11 +115,11 @@ shares and the latest figures of the sign-off's IR check.
 Level      Share    At 0.7 V   Latest figure
 =========  =======  =========  =========================================
 slice      0.7%     4.9 mV     0.56% VDD, 0.57% VSS (run 024)
-top        1.8%     12.6 mV    1.54% VDD, 1.38% VSS (run 025)
+top        1.8%     12.6 mV    1.38% VDD, 1.20% VSS (run 026)
 =========  =======  =========  =========================================
 
-Over both levels the drop is 2.10% on VDD and 1.95% on VSS, against 2.5%
-(the targets script on the sign-off reports of runs 024 and 025). The top's
+Over both levels the drop is 1.94% on VDD and 1.77% on VSS, against 2.5%
+(the targets script on the sign-off reports of runs 024 and 026). The top's
 worst point on each rail lies in a west link strip, among the hold buffers
 before the slices' pins. The analysis counts each slice with its own run's
 power and each staging SRAM at 3 mW (section 8).
@@ -151,15 +154,15 @@ chip's clock tree must reach each clock pin earlier than the neighbouring
 registers by about the arrival in the following table. Each figure is the
 arrival at the register next to the mean, read by the hand-off sessions on
 the final layouts with extracted wires, one corner a session (section 9):
-the top's on run 025, the slice's on run 024 for a slice on its own. The
+the top's on run 026, the slice's on run 024 for a slice on its own. The
 top's tree already allows for the slice's.
 
 ==========  =========  ============  ============  ============  ============
 Clock       Level      SS, early     SS, late      FF, early     FF, late
 ==========  =========  ============  ============  ============  ============
-clk_link    top        566.2 ps      648.3 ps      313.7 ps      357.0 ps
-clk_ft      top        273.1 ps      315.7 ps      166.3 ps      190.6 ps
-clk_fab     top        58.8 ps       70.3 ps       35.9 ps       42.3 ps
+clk_link    top        620.2 ps      709.4 ps      340.4 ps      388.7 ps
+clk_ft      top        275.0 ps      317.6 ps      167.2 ps      191.8 ps
+clk_fab     top        58.5 ps       69.7 ps       35.6 ps       42.0 ps
 clk_link    slice      274.4 ps      322.2 ps      152.6 ps      176.6 ps
 ==========  =========  ============  ============  ============  ============
 
@@ -264,7 +267,8 @@ into it outside the engine.
 Every flop is a scan flop with only an inverting output, and clock gates
 take their test enable from ``scan_en``. Each chain stays within one clock
 domain. The following table gives the chains as the final stages of runs 024
-and 025 traced them. Polarity is counted from the scan input to the scan
+and 025 traced them; run 026 changes no stage up to the stitching, and the
+scan flush of every chain passed on its netlist. Polarity is counted from the scan input to the scan
 output of the level that holds the chain.
 
 ============  ==========  ===========  ========  =========================
@@ -405,13 +409,14 @@ pins       every slice pin that the top's DEF wires        a slice pin moved by 
 ------------------
 
 The following table gives the state of the views on the final layouts,
-slice run 024 and top run 025, as ``make handoff`` built and checked them.
-A clean checkout of commit 7e04335 rebuilt both layouts and every view with
-``make signoff-build`` in 18.5 minutes, the same DEF, netlist, abstract,
-Liberty and constraints byte for byte.
+slice run 024 and top run 026, as ``make handoff`` built and checked them.
+A clean checkout of commit a43d692 rebuilt both layouts and every view with
+``make signoff-build`` in 17 minutes, the same DEF and netlist as runs 024
+and 026 byte for byte, and the committed views compared equal in both
+levels' sign-off runs there.
 
 =====================  ===============================  ===================================
-View                   Slice, run 024                   Top, run 025
+View                   Slice, run 024                   Top, run 026
 =====================  ===============================  ===================================
 GDS, netlist           built                            built
 abstract               built, check passed              built, check passed (6,352 signal
@@ -426,18 +431,18 @@ slice pins in the top  check passed, 8,736 wired pins   not applicable
 
 The 24 unread outputs are the slices' ``sb_stage_shard`` pins, which the
 scoreboard does not use. The slowest clock-to-output arcs are 714.1, 504.3
-and 384.9 ps at SS, TT and FF for the slice and 1,704.6, 1,211.3 and
-932.5 ps for the top, each view written with its corner alone.
+and 384.9 ps at SS, TT and FF for the slice and 1,725.4, 1,227.3 and
+945.6 ps for the top, each view written with its corner alone.
 
 10. Known limits
 ================
 
-- Both levels give SIGNOFF PASS with the release bars (slice on run 024,
-  top on run 025), but flat timing across the hierarchy misses setup at
-  func SS by 8.6 ps on link4_tx_ready into u_slice4's data clock gate.
-  Every other path of every mode and corner meets setup and hold flat. A
-  top built after the release (run 026) passes flat timing and has not had
-  its whole sign-off.
+- Both levels give SIGNOFF PASS in whole runs on the final layouts (slice
+  run 024, top run 026), and flat timing across the hierarchy passes in
+  both modes at SS and FF. Its thinnest margin is hold at func FF into
+  u_slice0 (``link0_rx_data[201]``), 2.5 ps. Run 026 has had no release
+  run; release 1.0 holds the top of run 025, whose flat timing misses setup
+  at func SS by 8.6 ps on link4_tx_ready into u_slice4's data clock gate.
 - The timing views cover the functional mode only. The shift mode has
   constraints but no timing view.
 - The top's Liberty views are built by ``make handoff`` and not committed.
@@ -450,18 +455,5 @@ and 384.9 ps at SS, TT and FF for the slice and 1,704.6, 1,211.3 and
 11. Open items
 ==============
 
-The following table gives the rows of the sign-off's pending list, each
-with its figure.
-
-=================  =============================================================
-Item               Figure
-=================  =============================================================
-flat timing,       flat setup at func SS was -8.6 ps on runs 024 and 025, on
-setup              link4_tx_ready into u_slice4's data clock gate, behind
-                   102 ps of the top's hold buffers; met at func FF, shift
-                   SS and shift FF, and hold met everywhere. The top's lead
-                   took off an OCV that the slice's budget already carries,
-                   and its hold repair padded the link pins. Run 026 mends
-                   both and passes flat at func SS (+25.7 ps) and func FF
-                   (hold +2.5 ps); its whole sign-off has not been run.
-=================  =============================================================
+The sign-off's pending list holds no row for the final layouts. The only
+open item is that run 026 has no release run (section 10).

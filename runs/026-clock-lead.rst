@@ -218,14 +218,88 @@ row), 2.5 ps, against 5.6 ps with the flow's extraction. The worst setup
 at func SS, +25.7 ps, is shared by a path inside the top's register port
 and the slices' ``link_tx_ready`` inputs.
 
+Whole sign-off of run 026
+=========================
+
+A fresh clone of commit a43d692 (which adds the top's hand-off views of run
+026 to commit 7beceb2) was made with ``build/`` linked to an empty folder.
+``make signoff-build`` there (run by ``make release``, 08:59 to 09:16 UTC,
+8 threads) rebuilt both levels: the slice's and the top's final DEF and
+netlist equal those of runs 024 and 026 byte for byte, and every hand-off
+view was built and checked. The release run itself stopped at once: the
+sign-off command refuses ``--record`` together with ``--release``
+(``SIGNOFF ERROR: CI and releases compare figures with the record; write it
+in a run of its own``), so the recipe's note on ``RELEASE_FLAGS`` was
+corrected (commit fd214bc). In the same checkout, ``signoff run
+signoff/age_slice.toml`` (19 minutes) and then ``signoff run
+signoff/age_top.toml --record`` (09:36 to 13:22 UTC, 3 h 46 min) gave:
+
+::
+
+    SIGNOFF PASS age_slice: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    PASS  mutants      2 of 2 items passed, 584 s
+    PASS  power        5 of 5 items passed, 2230 s
+    PASS  lvs          7 of 7 items passed, 2831 s
+    PASS  slack        36 of 36 items passed, 4588 s
+    PASS  drc          3 of 3 items passed, 5994 s
+    PASS  ir           2 of 2 items passed, 9716 s
+    PASS  clocks       22 of 22 items passed, 12920 s
+    PASS  routing      6 of 6 items passed, 13566 s
+    PASS  levels       1 of 1 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=7714 wire_length_um=1.682e+06 power_mw=555.72 period_ns=0.9412 setup_slack_ns=0.013116 hold_slack_ns=0.006677 ...
+    SIGNOFF PASS age_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The figures against run 025's whole run are the following.
+
+=============================  ==============  ==============
+Figure                         Run 025         Run 026
+=============================  ==============  ==============
+setup, func SS                 +13.7 ps        +13.1 ps
+hold, FF                       +5.2 ps         +6.7 ps
+cell area (sign-off)           8,014.6 um2     7,714.0 um2
+wire length                    1.692 m         1.682 m
+power, top workload at TT      556.7 mW        555.7 mW
+IR drop, VDD                   1.54%           1.38%
+IR drop, VSS                   1.38%           1.20%
+clock skew, top                34.3 ps         34.4 ps
+clock insertion, top (SS)      630.8 ps        689.1 ps
+port skew, clk_link func SS    not recorded    12.7 ps (at most 47.1)
+clock-pin slew, TT             not recorded    30.7 ps (at most 60)
+mutants, top bench alone       27 of 30        27 of 30
+coverage, lines and branches   99.37%, 99.1%   99.37%, 99.1%
+=============================  ==============  ==============
+
+The drop fell in the link strips, where run 025's worst points were, with
+the hold buffers there (3,334 against 7,667 at the top). Insertion at SS
+rose by the slice clock lead, which now reaches the slice's bare insertion.
+The DRC deck reported 0 violations, the router and the routing check no
+fault, LVS no open or short. The levels check read the slice's whole run
+of the same checkout.
+
+The targets script on both reports of that checkout (``make targets``):
+8 of 8, with the drop over both levels at 1.94% on VDD (slice 0.563% plus
+top 1.379%) and 1.77% on VSS (0.573% plus 1.201%), the top's skew 34.4 ps
+and insertion 689.1 ps, the slice's 52.0 ps and 336.5 ps, and the
+pass-through's 512 bits at 3 cycles edge to edge.
+
+Flat timing in that checkout with the whole run's parasitics (``make -j 2
+flat-timing CHECK_OUT=build/checks_par``, beside the top's run) passed in
+every session with the figures of the table above: the top's SPEF files of
+the whole run equal those of the partial run but for their date line. The
+other own checks (generated configuration, scan flush of every chain at both
+levels, the four-state reset check, read latency 5 cycles) were run on the
+same netlists in the working build (``make own-checks`` with those five)
+and passed.
+
 Not checked
 ===========
 
 Flat timing in the shift mode on T29, with the flow's extraction, also
 passed: setup +381.1 ps and hold +32.1 ps at SS, hold +7.9 ps at FF (into
-the slices) and setup +674.7 ps. The top's whole sign-off on run 026 (IR
-drop, clocks, DRC, LVS, routing, the function checks and the rest) has not
-been run. Fewer hold buffers (3,334
-against 7,667) should lower the drop in the link strips, where run 025's
-worst points were, but no IR analysis was run. The flat timing script was
-not changed.
+the slices) and setup +674.7 ps. The flat timing script was not changed.
+No release run (``--release``) has been made on run 026: release 1.0 holds
+run 025. Flat hold at func FF into u_slice0 is met by 2.5 ps, against 6.7 ps in the
+top's own sign-off view and 5.6 ps flat with the flow's extraction: it is
+met, and it is the design's thinnest margin.

@@ -154,9 +154,12 @@ set_max_delay -ignore_clock_latency 941.2 -from [get_ports rst_link_n]
 set_false_path -hold -from [get_ports rst_link_n]
 
 # The register handshake between clk_fab and clk_link moves a toggle through a
-# two-stage synchronizer while its address and data are held still. Every
+# two-stage synchronizer while its address and data are held still. Neither
+# reset clears the held fields: the request's change only when a new access
+# is taken, after LINK_READY, and the read data only at a request. Every
 # crossing, toggle or held data, is bounded to one link period, well inside
-# the two synchronizer cycles before the data is read, and has no hold check.
+# the two synchronizer cycles before the data is read, so skew between the
+# bits of a field does not matter, and has no hold check.
 set_max_delay -ignore_clock_latency 941.2 -from [get_clocks clk_fab]  -to [get_clocks clk_link]
 set_max_delay -ignore_clock_latency 941.2 -from [get_clocks clk_link] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab]  -to [get_clocks clk_link]

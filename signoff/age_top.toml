@@ -131,7 +131,7 @@ reason = "the request toggle enters clk_link through the two-stage u_regs.u_sync
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.req_index", "u_ahb.req_write", "u_ahb.req_wdata"]
-reason = "held in clk_fab from the toggle until the acknowledge, and read in clk_link only once req_seen, behind u_regs.u_sync_req, differs from ack_toggle"
+reason = "held in clk_fab from the toggle until the acknowledge and cleared by neither reset, so they change only when a new access is taken after LINK_READY; read in clk_link only once req_seen, behind u_regs.u_sync_req, differs from ack_toggle"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -153,7 +153,7 @@ reason = "the acknowledge toggle and the link-ready and busy levels enter clk_fa
 [[crossing]]
 scheme = "qualified"
 from   = ["u_regs.rdata"]
-reason = "held in clk_link until the next request, and copied to ahb_hrdata only once ack_seen, behind u_ahb.u_sync_ack, equals req_toggle"
+reason = "held in clk_link until the next request and cleared by neither reset; copied to ahb_hrdata only once ack_seen, behind u_ahb.u_sync_ack, equals req_toggle"
 
 # supply feeds, written by scripts/bump_sources.py: 16 um bumps in rows
 # 34.56 um apart, VDD and VSS alternating every 34.56 um, odd rows moved

@@ -22,6 +22,7 @@ module age_seg_pool (
     input  wire [3:0] send_segment,
 
     input  wire [1:0] remote_start,
+    input  wire [1:0] remote_drop,
     input  wire [1:0] remote_staged,
     output reg  [1:0] remote_ready,
     output reg  [1:0] remote_free
@@ -102,6 +103,9 @@ module age_seg_pool (
     reg  [1:0] remote_busy;
     wire [1:0] remote_forwarded = forward_select[15:14];
 
+    // A dropped segment's token goes back at once. A shard end that the
+    // skid buffer writes after the drop belongs to the dropped shard, so
+    // only a busy segment becomes ready.
     always @(posedge clk) begin
         if (!rst_n) begin
             remote_busy  <= 2'b00;
@@ -112,9 +116,9 @@ module age_seg_pool (
             remote_ready <= 2'b00;
             remote_free  <= remote_busy;
         end else begin
-            remote_busy  <= (remote_busy | remote_start) & ~remote_forwarded;
-            remote_ready <= (remote_ready | remote_staged) & ~remote_forwarded;
-            remote_free  <= remote_forwarded;
+            remote_busy  <= (remote_busy | remote_start) & ~remote_forwarded & ~remote_drop;
+            remote_ready <= (remote_ready | (remote_staged & remote_busy)) & ~remote_forwarded & ~remote_drop;
+            remote_free  <= remote_forwarded | remote_drop;
         end
     end
 

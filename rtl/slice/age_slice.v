@@ -44,6 +44,7 @@ module age_slice #(
 
     input  wire         cfg_rx_enable,
     input  wire         cfg_flush,
+    input  wire [1:0]   cfg_drop,
 
     input  wire         scan_en,
     input  wire [1:0]   scan_in,
@@ -74,6 +75,7 @@ module age_slice #(
     reg          remote_last;
     reg          remote_port;
     reg  [255:0] remote_data;
+    reg  [1:0]   remote_drop;
     reg          intra_valid;
     reg  [13:0]  intra_desc;
     reg          inter_valid;
@@ -91,6 +93,7 @@ module age_slice #(
             rx_valid     <= 1'b0;
             read_request <= 1'b0;
             remote_valid <= 1'b0;
+            remote_drop  <= 2'b00;
             intra_valid  <= 1'b0;
             inter_valid  <= 1'b0;
         end else begin
@@ -99,6 +102,7 @@ module age_slice #(
             rx_valid     <= link_rx_valid;
             read_request <= xb_rd_req;
             remote_valid <= xb_wr_valid;
+            remote_drop  <= cfg_drop;
             intra_valid  <= dq_intra_valid;
             inter_valid  <= dq_inter_valid;
         end
@@ -276,6 +280,7 @@ module age_slice #(
         .clk         (clk),
         .rst_n       (reset_n),
         .flush       (flush),
+        .drop        (remote_drop),
         .write_valid (remote_valid),
         .write_last  (remote_last),
         .write_port  (remote_port),
@@ -310,6 +315,7 @@ module age_slice #(
         .send_done       (read_request && (read_beat == 5'd31)),
         .send_segment    (read_segment),
         .remote_start    (remote_start),
+        .remote_drop     (remote_drop),
         .remote_staged   (remote_end_written),
         .remote_ready    (remote_ready),
         .remote_free     (xb_wr_free)

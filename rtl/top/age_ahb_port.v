@@ -99,24 +99,29 @@ module age_ahb_port (
     // The link reset clears STATUS, so the cut is kept here. The raw reset
     // reaches this clock two stages after its assertion, ahead of the busy
     // flag that the reset clears, so the last busy value seen while the link
-    // was usable tells whether an operation was running.
+    // was usable tells whether an operation was running. The cut is taken
+    // when the link stops being usable, so a write of 1 clears it in reset
+    // as well.
     reg busy_last;
+    reg usable_last;
     reg op_cut;
     reg status_write;
 
     always @(posedge clk_fab) begin
         if (!ahb_hresetn) begin
             busy_last    <= 1'b0;
+            usable_last  <= 1'b0;
             op_cut       <= 1'b0;
             status_write <= 1'b0;
         end else begin
             status_write <= accept & fab_reg & size_ok & ahb_hwrite & (word == 4'd1) & ahb_hreadyout;
+            usable_last  <= link_usable;
 
             if (link_usable) begin
                 busy_last <= busy_sync;
             end
 
-            if (busy_last & !link_usable) begin
+            if (busy_last & usable_last & !link_usable) begin
                 op_cut <= 1'b1;
             end else if (status_write & ahb_hwdata[1]) begin
                 op_cut <= 1'b0;
@@ -124,13 +129,13 @@ module age_ahb_port (
         end
     end
 
+    // The request's fields are left out of the reset. The link side may
+    // still take a request for some cycles after this side's reset, and
+    // they then hold until a new access, which waits for LINK_READY.
     always @(posedge clk_fab) begin
         if (!ahb_hresetn) begin
             state      <= ST_IDLE;
             req_toggle <= 1'b0;
-            req_index  <= 4'd0;
-            req_write  <= 1'b0;
-            req_wdata  <= 32'd0;
             ahb_hrdata <= 32'd0;
         end else begin
             case (state)

@@ -42,7 +42,6 @@ module age_phase_seq (
     input  wire [7:0]   sb_error,
     input  wire [1:0]   port_error,
     input  wire [1:0]   peer_down,
-    input  wire [1:0]   write_cut,
 
     // Slice configuration, one register per row
     output reg  [3:0]   cfg_flush_row,
@@ -223,7 +222,6 @@ module age_phase_seq (
     // Completion and abort
     wire finished  = running & (&slice_idle) & entries_empty & sends_drained;
     wire cut_short = running & (abort | (|error_q) | (|port_error) | (|peer_down));
-    wire idle_cut  = ~busy & ~flushing & (|write_cut);
 
     always @(posedge clk_link) begin
         if (!rst_n) begin
@@ -244,9 +242,6 @@ module age_phase_seq (
             end else if (finished) begin
                 busy <= 1'b0;
                 done <= 1'b1;
-            end else if (idle_cut) begin
-                flush_count <= 3'd4;
-                flushing    <= 1'b1;
             end else if (flushing) begin
                 flush_count <= flush_count - 3'd1;
                 if (flush_count == 3'd1) begin
@@ -277,7 +272,7 @@ module age_phase_seq (
             cfg_flush_row     <= 4'd0;
             cfg_rx_enable_row <= 4'd0;
         end else begin
-            cfg_flush_row     <= {4{cut_short | idle_cut | (flush_count > 3'd1)}};
+            cfg_flush_row     <= {4{cut_short | (flush_count > 3'd1)}};
             cfg_rx_enable_row <= {4{rx_enable}};
         end
     end

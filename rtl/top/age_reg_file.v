@@ -93,11 +93,11 @@ module age_reg_file (
         end
     end
 
-    // Read data, held stable until the next request
+    // Read data, held until the next request. It is left out of the reset,
+    // because the fabric side may still take it for some cycles after a
+    // link reset.
     always @(posedge clk_link) begin
-        if (!rst_n) begin
-            rdata <= 32'd0;
-        end else if (request) begin
+        if (request) begin
             case (req_index)
                 REG_STATUS:   rdata <= {14'd0, port_errors, link_errors, 5'd0, aborted, done, busy};
                 REG_CTRL:     rdata <= {29'd0, rx_enable, 2'b00};

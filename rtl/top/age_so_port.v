@@ -78,16 +78,29 @@ module age_so_port (
         rx_data_p <= so_rx_data;
     end
 
-    // After an abort the port takes no beat until its peer goes down. The
-    // beats of the aborted operation that it holds, and those still on the
-    // way, are dropped; written into the slices after the flush, they
-    // would be taken for the next operation's.
-    reg stopped;
+    // After an abort, or a framing error on this port, the port takes no
+    // beat until its peer goes down. The beats of the aborted operation that
+    // it holds, and those still on the way, are dropped; written into the
+    // slices after the flush, they would be taken for the next operation's.
+    // The abort stops the port in the flush's first cycle only, so a fall of
+    // peer_up during the flush still ends the stop.
+    reg  stopped;
+    reg  flush_last;
+    wire error;
+    wire stop_now = (flush & ~flush_last) | error;
+
+    always @(posedge clk_link) begin
+        if (!rst_n) begin
+            flush_last <= 1'b0;
+        end else begin
+            flush_last <= flush;
+        end
+    end
 
     always @(posedge clk_link) begin
         if (!rst_n || !alive) begin
             stopped <= 1'b0;
-        end else if (flush) begin
+        end else if (stop_now) begin
             stopped <= 1'b1;
         end
     end
@@ -128,18 +141,15 @@ module age_so_port (
     reg        at_last;
     reg        no_credit;
     reg  [2:0] shard_index;
-    reg        discard;
 
     wire       beat      = rx_valid_q & alive & ~stopped;
-    wire       misframed = ~discard & (at_last != rx_last_q);
-    wire       error     = beat & (no_credit | misframed);
+    wire       misframed = at_last != rx_last_q;
+    assign     error     = beat & (no_credit | misframed);
     wire       consumed  = beat & ~no_credit;
     wire [3:0] remaining = outstanding - {3'd0, consumed};
     wire [4:0] held      = {1'b0, remaining} + {1'b0, occupancy} + {4'd0, written};
-    wire       grant     = alive & ~stopped & (held < 5'd8);
+    wire       grant     = alive & ~stopped & ~stop_now & (held < 5'd8);
 
-    wire       discard_next = (beat & error) ? ~rx_last_q :
-                              (beat & rx_last_q) ? 1'b0 : discard;
     wire [2:0] shard_next   = shard_index + {2'd0, beat & rx_last_q};
 
     // Flags for the next beat are registered with the counts. A credit
@@ -147,15 +157,14 @@ module age_so_port (
     // use it.
     wire [3:0] outstanding_next = remaining + {3'd0, grant};
     wire [4:0] count_next       = ~beat ? beat_count :
-                                  (rx_last_q | error) ? 5'd0 :
-                                  discard ? beat_count : beat_count + 5'd1;
+                                  (rx_last_q | error) ? 5'd0 : beat_count + 5'd1;
 
     // A beat is written straight from the input register and checked a
     // cycle later. A bad beat empties the buffer before the writer can take
-    // it, and a beat that arrives in that cycle becomes the first entry.
+    // it, and the beat behind it is not written.
     assign rx_drop = error | ~alive | stopped;
 
-    wire write = rx_valid_p & alive & ~stopped & ~discard_next;
+    wire write = rx_valid_p & alive & ~stopped & ~error;
 
     always @(posedge clk_link) begin
         if (!rst_n) begin
@@ -167,7 +176,6 @@ module age_so_port (
             beat_count   <= 5'd0;
             at_last      <= 1'b0;
             shard_index  <= 3'd0;
-            discard      <= 1'b0;
         end else begin
             rx_valid_q   <= rx_valid_p;
             so_rx_credit <= grant;
@@ -178,14 +186,12 @@ module age_so_port (
                 beat_count  <= 5'd0;
                 at_last     <= 1'b0;
                 shard_index <= 3'd0;
-                discard     <= 1'b0;
             end else begin
                 outstanding <= outstanding_next;
                 no_credit   <= (remaining == 4'd0);
                 beat_count  <= count_next;
                 at_last     <= (count_next == 5'd31);
                 shard_index <= shard_next;
-                discard     <= discard_next;
             end
         end
         rx_last_q <= rx_last_p;

@@ -303,7 +303,6 @@ module age_top (
     wire        sends_drained;
     wire [1:0]  port_error;
     wire [1:0]  peer_down;
-    wire [1:0]  write_cut;
 
     age_phase_seq u_seq (
         .clk_link          (clk_link),
@@ -338,7 +337,6 @@ module age_top (
         .sb_error          (sb_error),
         .port_error        (port_error),
         .peer_down         (peer_down),
-        .write_cut         (write_cut),
         .cfg_flush_row     (cfg_flush_row),
         .cfg_rx_enable_row (cfg_rx_enable_row),
         .clear             (op_clear),
@@ -538,6 +536,7 @@ module age_top (
     wire [1:0]   write_last;
     wire [5:0]   write_slice;
     wire [511:0] write_data;
+    wire [15:0]  write_drop;
 
     age_xb_writer u_writer (
         .clk_link   (clk_link),
@@ -554,7 +553,7 @@ module age_top (
         .out_last   (write_last),
         .out_slice  (write_slice),
         .out_data   (write_data),
-        .cut        (write_cut)
+        .out_drop   (write_drop)
     );
 
     // Chain taps, index 0 for the north stage and 1 for the south stage
@@ -562,10 +561,12 @@ module age_top (
     wire [1:0]   tap0_last;
     wire [5:0]   tap0_slice;
     wire [511:0] tap0_data;
+    wire [15:0]  tap0_drop;
     wire [1:0]   tap1_valid;
     wire [1:0]   tap1_last;
     wire [5:0]   tap1_slice;
     wire [511:0] tap1_data;
+    wire [15:0]  tap1_drop;
 
     age_xb_ingress_chain u_ingress0 (
         .clk_link    (clk_link),
@@ -575,14 +576,17 @@ module age_top (
         .in_last     (write_last[0]),
         .in_slice    (write_slice[2:0]),
         .in_data     (write_data[255:0]),
+        .in_drop     (write_drop[7:0]),
         .south_valid (tap0_valid[1]),
         .south_last  (tap0_last[1]),
         .south_slice (tap0_slice[5:3]),
         .south_data  (tap0_data[511:256]),
+        .south_drop  (tap0_drop[15:8]),
         .north_valid (tap0_valid[0]),
         .north_last  (tap0_last[0]),
         .north_slice (tap0_slice[2:0]),
-        .north_data  (tap0_data[255:0])
+        .north_data  (tap0_data[255:0]),
+        .north_drop  (tap0_drop[7:0])
     );
 
     age_xb_ingress_chain u_ingress1 (
@@ -593,14 +597,17 @@ module age_top (
         .in_last     (write_last[1]),
         .in_slice    (write_slice[5:3]),
         .in_data     (write_data[511:256]),
+        .in_drop     (write_drop[15:8]),
         .south_valid (tap1_valid[1]),
         .south_last  (tap1_last[1]),
         .south_slice (tap1_slice[5:3]),
         .south_data  (tap1_data[511:256]),
+        .south_drop  (tap1_drop[15:8]),
         .north_valid (tap1_valid[0]),
         .north_last  (tap1_last[0]),
         .north_slice (tap1_slice[2:0]),
-        .north_data  (tap1_data[255:0])
+        .north_data  (tap1_data[255:0]),
+        .north_drop  (tap1_drop[7:0])
     );
 
     generate
@@ -667,6 +674,7 @@ module age_top (
         .sb_error       (sb_error[0]),
         .cfg_rx_enable  (cfg_rx_enable_row[0]),
         .cfg_flush      (cfg_flush_row[0]),
+        .cfg_drop       ({tap1_drop[0], tap0_drop[0]}),
         .scan_en        (scan_en),
         .scan_in        (scan_in[1:0]),
         .scan_out       (scan_out[1:0])
@@ -709,6 +717,7 @@ module age_top (
         .sb_error       (sb_error[1]),
         .cfg_rx_enable  (cfg_rx_enable_row[1]),
         .cfg_flush      (cfg_flush_row[1]),
+        .cfg_drop       ({tap1_drop[1], tap0_drop[1]}),
         .scan_en        (scan_en),
         .scan_in        (scan_in[3:2]),
         .scan_out       (scan_out[3:2])
@@ -751,6 +760,7 @@ module age_top (
         .sb_error       (sb_error[2]),
         .cfg_rx_enable  (cfg_rx_enable_row[2]),
         .cfg_flush      (cfg_flush_row[2]),
+        .cfg_drop       ({tap1_drop[10], tap0_drop[10]}),
         .scan_en        (scan_en),
         .scan_in        (scan_in[5:4]),
         .scan_out       (scan_out[5:4])
@@ -793,6 +803,7 @@ module age_top (
         .sb_error       (sb_error[3]),
         .cfg_rx_enable  (cfg_rx_enable_row[3]),
         .cfg_flush      (cfg_flush_row[3]),
+        .cfg_drop       ({tap1_drop[11], tap0_drop[11]}),
         .scan_en        (scan_en),
         .scan_in        (scan_in[7:6]),
         .scan_out       (scan_out[7:6])
@@ -835,6 +846,7 @@ module age_top (
         .sb_error       (sb_error[4]),
         .cfg_rx_enable  (cfg_rx_enable_row[0]),
         .cfg_flush      (cfg_flush_row[0]),
+        .cfg_drop       ({tap1_drop[4], tap0_drop[4]}),
         .scan_en        (scan_en),
         .scan_in        (scan_in[9:8]),
         .scan_out       (scan_out[9:8])
@@ -877,6 +889,7 @@ module age_top (
         .sb_error       (sb_error[5]),
         .cfg_rx_enable  (cfg_rx_enable_row[1]),
         .cfg_flush      (cfg_flush_row[1]),
+        .cfg_drop       ({tap1_drop[5], tap0_drop[5]}),
         .scan_en        (scan_en),
         .scan_in        (scan_in[11:10]),
         .scan_out       (scan_out[11:10])
@@ -919,6 +932,7 @@ module age_top (
         .sb_error       (sb_error[6]),
         .cfg_rx_enable  (cfg_rx_enable_row[2]),
         .cfg_flush      (cfg_flush_row[2]),
+        .cfg_drop       ({tap1_drop[14], tap0_drop[14]}),
         .scan_en        (scan_en),
         .scan_in        (scan_in[13:12]),
         .scan_out       (scan_out[13:12])
@@ -961,6 +975,7 @@ module age_top (
         .sb_error       (sb_error[7]),
         .cfg_rx_enable  (cfg_rx_enable_row[3]),
         .cfg_flush      (cfg_flush_row[3]),
+        .cfg_drop       ({tap1_drop[15], tap0_drop[15]}),
         .scan_en        (scan_en),
         .scan_in        (scan_in[15:14]),
         .scan_out       (scan_out[15:14])

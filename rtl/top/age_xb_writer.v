@@ -23,7 +23,8 @@ module age_xb_writer (
     output wire [5:0]   out_slice,
     output wire [511:0] out_data,
 
-    output reg  [1:0]   cut
+    // Reserved segments to drop, bit 8p+j for slice j and port p
+    output wire [15:0]  out_drop
 );
 
     // Segment tokens, one per slice and port
@@ -94,13 +95,30 @@ module age_xb_writer (
                 assign taken[j * 2 + p] = launch[p] & (slice == j);
             end
 
+            // Slices given to the port's current block. A drop of the port
+            // empties their reserved segments, because a block cut short
+            // would leave its first shards waiting for the shards that the
+            // peer sends again from slice 0. The drop rides the ingress
+            // chain a cycle behind the port's last beat.
+            reg [7:0] given;
+
+            wire block_end = write & head_last[p] & (busy_slice == 3'd7);
+
+            always @(posedge clk_link) begin
+                if (!rst_n || flush || rx_drop[p] || block_end) begin
+                    given <= 8'd0;
+                end else if (launch[p]) begin
+                    given <= given | (8'd1 << slice);
+                end
+            end
+
+            assign out_drop[p * 8 +: 8] = {8{rx_drop[p]}} & given;
+
             always @(posedge clk_link) begin
                 if (!rst_n) begin
                     busy    <= 1'b0;
                     discard <= 1'b0;
-                    cut[p]  <= 1'b0;
                 end else begin
-                    cut[p] <= busy & rx_drop[p];
                     if (rx_drop[p]) begin
                         busy    <= 1'b0;
                         discard <= 1'b0;

@@ -253,8 +253,8 @@ The following table gives its fields.
 Bits     Name   Meaning
 =======  =====  ==============================================================
 0        port   scale-out port that delivers the shard
-5:1      gap    phase-1 shards forwarded on egress before this shard, counted
-                from the previous phase-2 shard (0 to 31)
+5:1      gap    phase-1 shards that leave on egress while this descriptor is
+                at the head of the inter-node queue (0 to 31)
 =======  =====  ==============================================================
 
 5.3 Egress order

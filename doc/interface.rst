@@ -295,17 +295,22 @@ Offset   Name         Type  Fields
 0x020    SEND         RW    [1:0] PERIOD_LOG2, [4] SEND_EN, [15:8] PORT_MAP
 0x024    REMOTE       RW    [15:0] COUNT, [20:16] GAP, [24] FIRST_PORT,
                             [25] ALTERNATE
-0x028    RELEASED     RO    [15:0] blocks released in this operation
-0x02C    SENT         RO    [15:0] blocks sent in this operation
+0x028    RELEASED     RO    [15:0] blocks released in this operation,
+                            modulo 65536
+0x02C    SENT         RO    [15:0] blocks sent in this operation, modulo
+                            65536
 =======  ===========  ====  ====================================================
 
-Every RW register resets to 0. An operation takes the values of BLOCKS,
-FWD_MASK, SEND and REMOTE at START, so a write to them during an operation is
-accepted and takes effect at the next START. START while BUSY is ignored.
-ABORT while idle is ignored. STATUS bits DONE, ABORTED and the framing errors
-clear at START. A link reset clears STATUS with the rest of the link domain,
-so an operation that the reset cuts is reported in FAB_STATUS.OP_CUT, which
-only ``ahb_hresetn`` or a write of 1 clears.
+Every RW register resets to 0. Reserved bits read 0 and ignore writes. An
+operation takes the values of BLOCKS, FWD_MASK, SEND and REMOTE at START, so
+a write to them during an operation is accepted and takes effect at the next
+START. START while BUSY is ignored. ABORT while idle is ignored. STATUS bits
+DONE, ABORTED and the framing errors clear at START. A link reset clears
+STATUS with the rest of the link domain, so an operation that the reset cuts
+is reported in FAB_STATUS.OP_CUT. OP_CUT is set once, when LINK_READY falls
+while the last BUSY seen with LINK_READY at 1 was 1. Only ``ahb_hresetn`` or
+a write of 1 clears it, and the write clears it whether the link domain is
+in reset or not.
 
 For block b (0 to BLOCKS-1) on ring j, the sequencer pushes an intra
 descriptor with tag 4j + (b mod 4), ``fwd`` = FWD_MASK, ``send`` = 1 when
@@ -315,6 +320,12 @@ allocated. For remote block r (0 to COUNT-1) it pushes into every slice an
 inter descriptor with ``port`` = FIRST_PORT xor (ALTERNATE and r[0]) and
 ``gap`` = GAP. The operation is done when every block is released (and sent,
 where ``send`` is set) and every slice has forwarded its COUNT phase-2 shards.
+DONE does not wait for phase-1 forwards on link egress. An operation with
+COUNT above 0 is started only once the next station of every ring has taken
+the previous operation's forwards, as its DONE shows.
+
+GAP x COUNT must not exceed BLOCKS times the number of ones in FWD_MASK.
+Otherwise the operation never ends and must be aborted.
 
 7. Transfer rules
 =================

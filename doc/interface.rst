@@ -87,8 +87,9 @@ tx_data     out    256    egress beat
 -------------------
 
 Each scale-out port p (0 or 1) is credit-based in each direction. A credit is
-one beat of receive space. The following table lists the ports of port p,
-named ``so<p>_<port>``.
+one beat of receive space. A peer holds at most 255 credits that the engine
+has not used. The following table lists the ports of port p, named
+``so<p>_<port>``.
 
 ==========  =====  =====  ===================================================
 Port        Dir    Width  Function
@@ -335,12 +336,13 @@ Otherwise the operation never ends and must be aborted.
 
 After reset, and after a framing error, the ingress is disarmed: it accepts
 and discards every beat. A rising edge of CTRL.RX_ENABLE arms it, and the
-first beat after that starts shard 0 of the first block. Software arms the
-ingress only while the ring is quiet. An armed ingress takes beats only while
-it holds an intra descriptor and a free segment. A shard whose ``last`` is
-missing at beat 31, or comes before beat 31, is a framing error: the shard is
-dropped, the operation is aborted, STATUS records the link, and the ingress
-is disarmed until RX_ENABLE is written 0 and then 1.
+first beat after that starts shard 0 of the first block. Writing RX_ENABLE 0
+does not disarm an armed ingress. Software arms the ingress only while the
+ring is quiet. An armed ingress takes beats only while it holds an intra
+descriptor and a free segment. A shard whose ``last`` is missing at beat 31,
+or comes before beat 31, is a framing error: the shard is dropped, the
+operation is aborted, STATUS records the link, and the ingress is disarmed
+until RX_ENABLE is written 0 and then 1.
 
 7.2 Staging segments
 --------------------
@@ -351,7 +353,7 @@ free list. Segment 14 is reserved for phase-2 shards from port 0, and segment
 can take them. A phase-1 segment returns to the free list when its forward
 (where ``fwd`` is set) and its send read of beat 31 (where ``send`` is set)
 have both happened. A reserved segment is returned, with a one-cycle pulse on
-``xb_wr_free[p]``, when its forward has left.
+``xb_wr_free[p]``, when its forward has read beat 31.
 
 7.3 Staging bank
 ----------------

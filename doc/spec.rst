@@ -37,7 +37,7 @@ leaves on one. One block on ring j moves as follows.
    (interface specification, section 5.3).
 4. Reuse. A phase-1 segment returns to the free list when its forward and its
    send, where it has them, have read beat 31. A reserved segment returns when
-   its forward has left (interface specification, section 7.2).
+   its forward has read beat 31 (interface specification, section 7.2).
 
 The phase sequencer turns the operation registers into descriptors
 (interface specification, section 6) so that phase 2 of one block overlaps

@@ -206,6 +206,8 @@ sb_fwd_remote       out    1      that shard was a phase-2 shard
 sb_error            out    1      pulse: ingress framing error
 cfg_rx_enable       in     1      ingress reception enable (level)
 cfg_flush           in     1      drop all traffic state (level)
+cfg_drop            in     2      drop a port's reserved segment (one-cycle
+                                  pulse, bit p for port p)
 scan_en             in     1      scan shift enable
 scan_in             in     2      scan chain inputs
 scan_out            out    2      scan chain outputs
@@ -355,6 +357,12 @@ can take them. A phase-1 segment returns to the free list when its forward
 have both happened. A reserved segment is returned, with a one-cycle pulse on
 ``xb_wr_free[p]``, when its forward has read beat 31.
 
+A pulse on ``cfg_drop[p]`` empties the reserved segment of port p. Its shard,
+whole or part-written, is never forwarded, ``xb_wr_free[p]`` pulses for the
+segment, and the next phase-2 write from port p into the slice starts at
+beat 0. The other port's segment, the descriptor queues, the phase-1
+segments and link egress are not affected.
+
 7.3 Staging bank
 ----------------
 
@@ -406,14 +414,25 @@ beat that leaves the buffer for a slice. Slice segments are never counted as
 credit. Beat 32k to 32k+31 of a received block goes to slice k, and a shard
 starts into slice k only when the reserved segment of that port in slice k is
 free and no shard from the other port is being written into slice k. Where
-both ports want one slice in the same cycle, port 0 goes first. A beat that
-arrives without a credit, or with ``last`` in the wrong place, is a framing
-error of that port and aborts the operation. When ``peer_up`` falls, the
-port drops its partial shard and empties its buffer, and an operation in
-progress is aborted. After an abort, from any cause, each port that is up
-grants no credit and drops every beat that it holds or receives until its
-``peer_up`` falls, so that no beat of the aborted operation reaches a slice
-after the flush.
+both ports want one slice in the same cycle, port 0 goes first.
+
+When ``peer_up`` falls, the port drops its partial block, the shards of it
+already written into slices included, and empties its buffer, and an
+operation in progress is aborted. ``peer_up`` must stay low for at least 4
+clk_link cycles. A beat that arrives without a credit, or with ``last`` in
+the wrong place, is a framing error of that port. The port empties its
+buffer and drops its partial block in the same way, and then takes no beat
+and grants no credit until its ``peer_up`` falls. A framing error during an
+operation also aborts it.
+
+After an abort, from any cause, a port stops if its ``peer_up``, as
+registered at the port, is 1 in the first cycle of the flush. A stopped port
+grants no credit and drops every beat that it holds or receives, so that no
+beat of the aborted operation reaches a slice after the flush. No credit is
+granted in the cycle in which a stop begins. Every fall of ``peer_up`` ends
+the stop, including the fall that causes an abort and a fall during the
+flush. Between two engines ``peer_up`` falls only with a link reset of the
+peer, so that reset resumes a port after an abort.
 
 7.6 Register handshake and resets
 ---------------------------------

@@ -86,6 +86,17 @@ chain's south stage, which taps rows 2 and 3, and the north stage takes only
 the beats for rows 0 and 1. A shard is written into its slice through the
 ``xb_wr_`` port.
 
+For each port the crossbar writer keeps the slices that the port's current
+block has been given, from the launch of its first shard until its shard 7
+is written. When the port drops its partial block (``peer_up`` low, a
+framing error, or its stop after an abort), the writer sends ``cfg_drop`` to
+exactly those slices two registers after the drop, which is after every
+beat of that port already on its way to them. Each slice then returns the
+segment's write token through ``xb_wr_free``. A shard launched with no beat
+written yet has no state in its slice, and its slice's pulse still returns
+the token. A flush drops every reserved segment and restores every token,
+and a port event while no operation runs causes no flush.
+
 1.3 Scoreboard
 --------------
 
@@ -932,33 +943,36 @@ a scan input wired to a D pin.
 The interface specification leaves some cases open. The design resolves
 them as given in the following table.
 
-==========================================  ==================================
-Case                                        Behaviour
-==========================================  ==================================
-write to a read-only register or field      OKAY response, no effect
-CTRL with START and ABORT both 1            START when idle, ABORT when busy
-BUSY after an abort                         stays 1 until the 4-cycle flush
-                                            ends, and START is ignored until
-                                            then
-BLOCKS = 0 or COUNT = 0                     that part of the operation is
-                                            complete at START, and with both
-                                            0 DONE follows at once
-framing error while idle                    recorded in STATUS, aborts
-                                            nothing
-framing error on a port                     the receive buffer is emptied and
-                                            beats are discarded up to and
-                                            including the next ``last``
-flush                                       all 16 phase-2 write tokens are
-                                            restored
-phase-2 writes while idle                   proceed as in an operation
-``so*_up``                                  1 whenever the link domain is out
-                                            of reset
-slice ``cfg_rx_enable`` high through reset  does not arm, a 0 and then a 1
-                                            are needed
-slice ``cfg_flush``                         does not disarm the ingress
-slice flush with a phase-2 shard held       ``xb_wr_free`` pulses for that
-                                            reserved segment
-==========================================  ==================================
+================================================  ==================================
+Case                                              Behaviour
+================================================  ==================================
+write to a read-only register or field            OKAY response, no effect
+CTRL with START and ABORT both 1                  START when idle, ABORT when busy
+BUSY after an abort                               stays 1 until the 4-cycle flush
+                                                  ends, and START is ignored until
+                                                  then
+BLOCKS = 0 or COUNT = 0                           that part of the operation is
+                                                  complete at START, and with both
+                                                  0 DONE follows at once
+framing error while idle                          recorded in STATUS, aborts
+                                                  nothing, and a port drops its
+                                                  partial block, the shards of it
+                                                  already in slices included
+framing error on a port                           the receive buffer is emptied,
+                                                  and the port takes no beat and
+                                                  grants no credit until its
+                                                  ``peer_up`` falls
+flush                                             all 16 phase-2 write tokens are
+                                                  restored
+phase-2 writes while idle                         proceed as in an operation
+``so*_up``                                        1 whenever the link domain is out
+                                                  of reset
+slice ``cfg_rx_enable`` high through reset        does not arm, a 0 and then a 1
+                                                  are needed
+slice ``cfg_flush``                               does not disarm the ingress
+slice flush, phase-2 shard held or part-written   ``xb_wr_free`` pulses for that
+                                                  reserved segment
+================================================  ==================================
 
 A link reset clears STATUS with the rest of the link domain, so an
 operation that it cuts is reported in FAB_STATUS.OP_CUT (interface

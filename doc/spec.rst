@@ -523,7 +523,14 @@ Condition  Derivation                        W at least
 
 Two clk_fab cycles (4.0 ns) would leave 0.1 ns, which clock skew can take,
 so three clk_fab cycles are needed. The specified minimum of 8 clk_fab
-cycles covers it. A reset of one domain alone behaves as the interface
+cycles covers it.
+
+Neither reset clears the fields that the handshake holds across the
+crossing. ``req_index``, ``req_write`` and ``req_wdata`` change only when a
+new access is taken, which needs LINK_READY, and the link side's read data
+changes only at a request. The fields are therefore stable from the request
+toggle until the acknowledge, or until the reset of the other domain has
+cleared the request. A reset of one domain alone behaves as the interface
 specification, section 7.6, states, and the testbench applies each reset at
 its specified length.
 

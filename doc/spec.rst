@@ -177,12 +177,13 @@ planned value and the default.
 2.1 Workload
 ------------
 
-Each link and each scale-out port moves at most one beat a cycle in each
-direction, and a block is 256 beats. In the sustained workload every slice
-receives one block per 256 cycles, forwards seven shards of every eight,
-sends one block in eight to the network (port 0 from even slices, port 1
-from odd ones), and takes one remote shard per 256 cycles. The beats per 256
-cycles at one slice are given in the following table.
+The requirements ask that each link and each port move one 32-byte beat per
+cycle per direction, which is one 8 KB block per 256 cycles. The links do,
+and the scale-out ports do not (section 2.4). In the sustained workload
+every slice receives one block per 256 cycles, forwards seven shards of
+every eight, sends one block in eight to the network (port 0 from even
+slices, port 1 from odd ones), and takes one remote shard per 256 cycles.
+The beats per 256 cycles at one slice are given in the following table.
 
 ==========================  ==========  ===================================
 Stream                      Beats       Source
@@ -200,7 +201,7 @@ ingress also waits. The egress order makes the phase-2 shard take the slot of
 the shard that ends at this station (``gap`` = 7). Across the engine, eight
 slices send one block in eight, which is one block per 256 cycles, and
 alternate remote blocks arrive on alternate ports. Each port thus carries 128
-beats per 256 cycles in each direction, half its rate.
+beats per 256 cycles in each direction, half a beat a cycle.
 
 2.2 Segment pool
 ----------------
@@ -280,15 +281,26 @@ peer's ``rx_credit`` output register                            1
 total                                                           13
 ==============================================================  ======
 
-With 8 credits the port sends 8 beats per loop, so the workload's half rate
-holds for a loop of up to 16 cycles. The engine as a receiver takes one cycle
-more for the first beat of each shard, because a shard is launched into its
-slice a cycle before its first beat moves. At a loop of exactly 16 cycles
-that cycle costs about 0.2% of the rate, so two engines need a loop of 15
-cycles at most. The input register on the receive pins, added for the
-top's timing at RTL freeze (design review, row 23), took one of these
-cycles from the channel. The scale-out channel is therefore limited as follows, which
-is an integration requirement.
+With 8 credits a port sends 8 beats per 9 + d cycles, where the first two
+rows of the table give the 9 and d is the number of cycles from a beat at
+``so*_tx_data`` to the peer's credit at ``so*_tx_credit``. Another engine
+returns its credit in 4 cycles, so two engines joined directly exchange 8
+beats per 13 cycles, 0.62 beat a cycle or one block per about 416 cycles.
+One beat a cycle needs a peer that grants at least 10 credits, which the
+engine never does. As a receiver a port loses one cycle at the first beat of
+every shard, because a shard is launched into its slice a cycle before its
+first beat moves, so it takes 32 beats per 33 cycles from a peer that sends
+on every credit. The scale-out ports therefore miss the requirement of one
+beat a cycle in each direction. The testbench run ``port_rate`` measures
+these figures.
+
+The sustained all-gather needs half a beat a cycle at each port, and meets
+it. A loop of up to 16 cycles gives a port half a beat a cycle, and at
+exactly 16 cycles the receiver's lost cycle takes the rate below half, so
+two engines need a loop of 15 cycles at most. The input register on the
+receive pins, added for the top's timing at RTL freeze (design review, row
+23), took one of these cycles from the channel. The scale-out channel is
+therefore limited as follows, which is an integration requirement.
 
 - Between two engines the channel may add at most 2 cycles (1.9 ns) in all,
   counting the beat's direction and the credit's.

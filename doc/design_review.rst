@@ -798,3 +798,93 @@ again against the requirements. The findings not given in sections 5 and
        top's 4-cycle flush and token restore.
      - ``test=reserve``; the slice's mutants with the top bench alone:
        27 of 30 (90%), 17 of 20 of control, against 25 of 30 before.
+
+9. Scale-out port and register port review
+==========================================
+
+The drop and stop rules of the scale-out ports, the clear rules of the
+register port and the port rate were worked through again against the
+interface specification and requirement 1. The RTL changes that followed,
+and the one miss, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 63
+     - A port that lost its peer or met a framing error dropped only what
+       its buffer held. The shards of its partial block already written
+       stayed in the slices' reserved segments, where a later operation
+       forwarded them as its own. A drop in mid-shard while no operation
+       ran flushed every slice, which also dropped the other port's shards
+       and the forwards waiting on link egress.
+     - high
+     - The slice takes ``cfg_drop[1:0]``, a one-cycle pulse that empties
+       one port's reserved segment and returns it on ``xb_wr_free``. The
+       crossbar writer keeps for each port the slices that its current
+       block has been given and pulses ``cfg_drop`` to exactly those, two
+       registers after the drop. A port event while no operation runs
+       causes no flush (interface specification, sections 7.2 and 7.5).
+     - ``test=port_drop`` of the top bench (cases a, a2, a3 and b), and
+       ``port_drop`` of the slice bench.
+   * - 64
+     - After a framing error a port discarded beats up to the next
+       ``last`` and went on, so its shard count could fall out of step
+       with the peer's blocks and send shards into the wrong slices.
+     - high
+     - A framing error empties the buffer, drops the partial block as in
+       row 63 and stops the port, with no beat taken and no credit
+       granted, until its ``peer_up`` falls, in an operation or not. The
+       port's shard count then starts again with the peer's next block.
+       During an operation the error also aborts it.
+     - ``test=port_drop`` (case a2), ``test=framing``.
+   * - 65
+     - The stop after an abort was cleared while ``peer_up`` was low and
+       set in every cycle of the flush. A low that ended within the flush
+       left the port stopped with its peer up until the peer's next reset,
+       and a credit granted in the stop's first cycle let in a beat that
+       the port then dropped.
+     - high
+     - The stop is set in the flush's first cycle only, in a port whose
+       registered ``peer_up`` is 1 then, and every fall of ``peer_up``
+       clears it. No credit is granted in the cycle in which a stop
+       begins.
+     - ``test=short_down``, with ``peer_up`` low for 4 to 14 cycles.
+   * - 66
+     - FAB_STATUS.OP_CUT was set again in every cycle while the link
+       domain stayed unusable after a cut operation, so a write of 1
+       during the link reset had no effect.
+     - low
+     - OP_CUT is set once, when LINK_READY falls while the last BUSY seen
+       was 1, and a write of 1 clears it at any time (interface
+       specification, section 6).
+     - ``test=op_cut``.
+   * - 67
+     - ``ahb_hresetn`` cleared ``req_index``, ``req_write`` and
+       ``req_wdata``, and the link reset cleared the link side's read
+       data, while the other domain could still be taking them. A read cut
+       by a link reset could answer OKAY with 0.
+     - medium
+     - Neither reset clears these fields. The request fields change only
+       when a new access is taken, which needs LINK_READY, and the read
+       data only at a request (design specification, section 4.3).
+     - ``test=handshake_hold``.
+   * - 68
+     - The design specification gave each port at most one beat a cycle,
+       where requirement 1 asks for one. A port sends 8 beats per 13
+       cycles to another engine (0.62 beat a cycle) and takes 32 beats per
+       33 cycles from a peer that sends on every credit.
+     - medium
+     - None. The rate is listed as a miss of requirement 1 (design
+       specification, section 2.4). One beat a cycle needs a peer that
+       grants at least 10 credits, and the engine grants 8 from its 8-beat
+       receive buffer. The send buffer of row 17, which would shorten the
+       loop, did not fit the top's cell limit. The sustained all-gather
+       needs half a beat a cycle and meets it.
+     - ``test=port_rate``, which prints each rate against its derivation
+       and is not in the sign-off list; ``test=workload``.

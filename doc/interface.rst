@@ -87,8 +87,9 @@ tx_data     out    256    egress beat
 -------------------
 
 Each scale-out port p (0 or 1) is credit-based in each direction. A credit is
-one beat of receive space. The following table lists the ports of port p,
-named ``so<p>_<port>``.
+one beat of receive space. A peer holds at most 255 credits that the engine
+has not used. The following table lists the ports of port p, named
+``so<p>_<port>``.
 
 ==========  =====  =====  ===================================================
 Port        Dir    Width  Function
@@ -205,6 +206,8 @@ sb_fwd_remote       out    1      that shard was a phase-2 shard
 sb_error            out    1      pulse: ingress framing error
 cfg_rx_enable       in     1      ingress reception enable (level)
 cfg_flush           in     1      drop all traffic state (level)
+cfg_drop            in     2      drop a port's reserved segment (one-cycle
+                                  pulse, bit p for port p)
 scan_en             in     1      scan shift enable
 scan_in             in     2      scan chain inputs
 scan_out            out    2      scan chain outputs
@@ -253,8 +256,8 @@ The following table gives its fields.
 Bits     Name   Meaning
 =======  =====  ==============================================================
 0        port   scale-out port that delivers the shard
-5:1      gap    phase-1 shards forwarded on egress before this shard, counted
-                from the previous phase-2 shard (0 to 31)
+5:1      gap    phase-1 shards that leave on egress while this descriptor is
+                at the head of the inter-node queue (0 to 31)
 =======  =====  ==============================================================
 
 5.3 Egress order
@@ -295,17 +298,22 @@ Offset   Name         Type  Fields
 0x020    SEND         RW    [1:0] PERIOD_LOG2, [4] SEND_EN, [15:8] PORT_MAP
 0x024    REMOTE       RW    [15:0] COUNT, [20:16] GAP, [24] FIRST_PORT,
                             [25] ALTERNATE
-0x028    RELEASED     RO    [15:0] blocks released in this operation
-0x02C    SENT         RO    [15:0] blocks sent in this operation
+0x028    RELEASED     RO    [15:0] blocks released in this operation,
+                            modulo 65536
+0x02C    SENT         RO    [15:0] blocks sent in this operation, modulo
+                            65536
 =======  ===========  ====  ====================================================
 
-Every RW register resets to 0. An operation takes the values of BLOCKS,
-FWD_MASK, SEND and REMOTE at START, so a write to them during an operation is
-accepted and takes effect at the next START. START while BUSY is ignored.
-ABORT while idle is ignored. STATUS bits DONE, ABORTED and the framing errors
-clear at START. A link reset clears STATUS with the rest of the link domain,
-so an operation that the reset cuts is reported in FAB_STATUS.OP_CUT, which
-only ``ahb_hresetn`` or a write of 1 clears.
+Every RW register resets to 0. Reserved bits read 0 and ignore writes. An
+operation takes the values of BLOCKS, FWD_MASK, SEND and REMOTE at START, so
+a write to them during an operation is accepted and takes effect at the next
+START. START while BUSY is ignored. ABORT while idle is ignored. STATUS bits
+DONE, ABORTED and the framing errors clear at START. A link reset clears
+STATUS with the rest of the link domain, so an operation that the reset cuts
+is reported in FAB_STATUS.OP_CUT. OP_CUT is set once, when LINK_READY falls
+while the last BUSY seen with LINK_READY at 1 was 1. Only ``ahb_hresetn`` or
+a write of 1 clears it, and the write clears it whether the link domain is
+in reset or not.
 
 For block b (0 to BLOCKS-1) on ring j, the sequencer pushes an intra
 descriptor with tag 4j + (b mod 4), ``fwd`` = FWD_MASK, ``send`` = 1 when
@@ -315,6 +323,12 @@ allocated. For remote block r (0 to COUNT-1) it pushes into every slice an
 inter descriptor with ``port`` = FIRST_PORT xor (ALTERNATE and r[0]) and
 ``gap`` = GAP. The operation is done when every block is released (and sent,
 where ``send`` is set) and every slice has forwarded its COUNT phase-2 shards.
+DONE does not wait for phase-1 forwards on link egress. An operation with
+COUNT above 0 is started only once the next station of every ring has taken
+the previous operation's forwards, as its DONE shows.
+
+GAP x COUNT must not exceed BLOCKS times the number of ones in FWD_MASK.
+Otherwise the operation never ends and must be aborted.
 
 7. Transfer rules
 =================
@@ -324,12 +338,13 @@ where ``send`` is set) and every slice has forwarded its COUNT phase-2 shards.
 
 After reset, and after a framing error, the ingress is disarmed: it accepts
 and discards every beat. A rising edge of CTRL.RX_ENABLE arms it, and the
-first beat after that starts shard 0 of the first block. Software arms the
-ingress only while the ring is quiet. An armed ingress takes beats only while
-it holds an intra descriptor and a free segment. A shard whose ``last`` is
-missing at beat 31, or comes before beat 31, is a framing error: the shard is
-dropped, the operation is aborted, STATUS records the link, and the ingress
-is disarmed until RX_ENABLE is written 0 and then 1.
+first beat after that starts shard 0 of the first block. Writing RX_ENABLE 0
+does not disarm an armed ingress. Software arms the ingress only while the
+ring is quiet. An armed ingress takes beats only while it holds an intra
+descriptor and a free segment. A shard whose ``last`` is missing at beat 31,
+or comes before beat 31, is a framing error: the shard is dropped, the
+operation is aborted, STATUS records the link, and the ingress is disarmed
+until RX_ENABLE is written 0 and then 1.
 
 7.2 Staging segments
 --------------------
@@ -340,7 +355,13 @@ free list. Segment 14 is reserved for phase-2 shards from port 0, and segment
 can take them. A phase-1 segment returns to the free list when its forward
 (where ``fwd`` is set) and its send read of beat 31 (where ``send`` is set)
 have both happened. A reserved segment is returned, with a one-cycle pulse on
-``xb_wr_free[p]``, when its forward has left.
+``xb_wr_free[p]``, when its forward has read beat 31.
+
+A pulse on ``cfg_drop[p]`` empties the reserved segment of port p. Its shard,
+whole or part-written, is never forwarded, ``xb_wr_free[p]`` pulses for the
+segment, and the next phase-2 write from port p into the slice starts at
+beat 0. The other port's segment, the descriptor queues, the phase-1
+segments and link egress are not affected.
 
 7.3 Staging bank
 ----------------
@@ -393,14 +414,25 @@ beat that leaves the buffer for a slice. Slice segments are never counted as
 credit. Beat 32k to 32k+31 of a received block goes to slice k, and a shard
 starts into slice k only when the reserved segment of that port in slice k is
 free and no shard from the other port is being written into slice k. Where
-both ports want one slice in the same cycle, port 0 goes first. A beat that
-arrives without a credit, or with ``last`` in the wrong place, is a framing
-error of that port and aborts the operation. When ``peer_up`` falls, the
-port drops its partial shard and empties its buffer, and an operation in
-progress is aborted. After an abort, from any cause, each port that is up
-grants no credit and drops every beat that it holds or receives until its
-``peer_up`` falls, so that no beat of the aborted operation reaches a slice
-after the flush.
+both ports want one slice in the same cycle, port 0 goes first.
+
+When ``peer_up`` falls, the port drops its partial block, the shards of it
+already written into slices included, and empties its buffer, and an
+operation in progress is aborted. ``peer_up`` must stay low for at least 4
+clk_link cycles. A beat that arrives without a credit, or with ``last`` in
+the wrong place, is a framing error of that port. The port empties its
+buffer and drops its partial block in the same way, and then takes no beat
+and grants no credit until its ``peer_up`` falls. A framing error during an
+operation also aborts it.
+
+After an abort, from any cause, a port stops if its ``peer_up``, as
+registered at the port, is 1 in the first cycle of the flush. A stopped port
+grants no credit and drops every beat that it holds or receives, so that no
+beat of the aborted operation reaches a slice after the flush. No credit is
+granted in the cycle in which a stop begins. Every fall of ``peer_up`` ends
+the stop, including the fall that causes an abort and a fall during the
+flush. Between two engines ``peer_up`` falls only with a link reset of the
+peer, so that reset resumes a port after an abort.
 
 7.6 Register handshake and resets
 ---------------------------------

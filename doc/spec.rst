@@ -37,7 +37,7 @@ leaves on one. One block on ring j moves as follows.
    (interface specification, section 5.3).
 4. Reuse. A phase-1 segment returns to the free list when its forward and its
    send, where it has them, have read beat 31. A reserved segment returns when
-   its forward has left (interface specification, section 7.2).
+   its forward has read beat 31 (interface specification, section 7.2).
 
 The phase sequencer turns the operation registers into descriptors
 (interface specification, section 6) so that phase 2 of one block overlaps
@@ -85,6 +85,17 @@ In the receive direction the port's receive buffer of 8 beats feeds the
 chain's south stage, which taps rows 2 and 3, and the north stage takes only
 the beats for rows 0 and 1. A shard is written into its slice through the
 ``xb_wr_`` port.
+
+For each port the crossbar writer keeps the slices that the port's current
+block has been given, from the launch of its first shard until its shard 7
+is written. When the port drops its partial block (``peer_up`` low, a
+framing error, or its stop after an abort), the writer sends ``cfg_drop`` to
+exactly those slices two registers after the drop, which is after every
+beat of that port already on its way to them. Each slice then returns the
+segment's write token through ``xb_wr_free``. A shard launched with no beat
+written yet has no state in its slice, and its slice's pulse still returns
+the token. A flush drops every reserved segment and restores every token,
+and a port event while no operation runs causes no flush.
 
 1.3 Scoreboard
 --------------
@@ -166,12 +177,13 @@ planned value and the default.
 2.1 Workload
 ------------
 
-Each link and each scale-out port moves at most one beat a cycle in each
-direction, and a block is 256 beats. In the sustained workload every slice
-receives one block per 256 cycles, forwards seven shards of every eight,
-sends one block in eight to the network (port 0 from even slices, port 1
-from odd ones), and takes one remote shard per 256 cycles. The beats per 256
-cycles at one slice are given in the following table.
+The requirements ask that each link and each port move one 32-byte beat per
+cycle per direction, which is one 8 KB block per 256 cycles. The links do,
+and the scale-out ports do not (section 2.4). In the sustained workload
+every slice receives one block per 256 cycles, forwards seven shards of
+every eight, sends one block in eight to the network (port 0 from even
+slices, port 1 from odd ones), and takes one remote shard per 256 cycles.
+The beats per 256 cycles at one slice are given in the following table.
 
 ==========================  ==========  ===================================
 Stream                      Beats       Source
@@ -189,7 +201,7 @@ ingress also waits. The egress order makes the phase-2 shard take the slot of
 the shard that ends at this station (``gap`` = 7). Across the engine, eight
 slices send one block in eight, which is one block per 256 cycles, and
 alternate remote blocks arrive on alternate ports. Each port thus carries 128
-beats per 256 cycles in each direction, half its rate.
+beats per 256 cycles in each direction, half a beat a cycle.
 
 2.2 Segment pool
 ----------------
@@ -269,15 +281,26 @@ peer's ``rx_credit`` output register                            1
 total                                                           13
 ==============================================================  ======
 
-With 8 credits the port sends 8 beats per loop, so the workload's half rate
-holds for a loop of up to 16 cycles. The engine as a receiver takes one cycle
-more for the first beat of each shard, because a shard is launched into its
-slice a cycle before its first beat moves. At a loop of exactly 16 cycles
-that cycle costs about 0.2% of the rate, so two engines need a loop of 15
-cycles at most. The input register on the receive pins, added for the
-top's timing at RTL freeze (design review, row 23), took one of these
-cycles from the channel. The scale-out channel is therefore limited as follows, which
-is an integration requirement.
+With 8 credits a port sends 8 beats per 9 + d cycles, where the first two
+rows of the table give the 9 and d is the number of cycles from a beat at
+``so*_tx_data`` to the peer's credit at ``so*_tx_credit``. Another engine
+returns its credit in 4 cycles, so two engines joined directly exchange 8
+beats per 13 cycles, 0.62 beat a cycle or one block per about 416 cycles.
+One beat a cycle needs a peer that grants at least 10 credits, which the
+engine never does. As a receiver a port loses one cycle at the first beat of
+every shard, because a shard is launched into its slice a cycle before its
+first beat moves, so it takes 32 beats per 33 cycles from a peer that sends
+on every credit. The scale-out ports therefore miss the requirement of one
+beat a cycle in each direction. The testbench run ``port_rate`` measures
+these figures.
+
+The sustained all-gather needs half a beat a cycle at each port, and meets
+it. A loop of up to 16 cycles gives a port half a beat a cycle, and at
+exactly 16 cycles the receiver's lost cycle takes the rate below half, so
+two engines need a loop of 15 cycles at most. The input register on the
+receive pins, added for the top's timing at RTL freeze (design review, row
+23), took one of these cycles from the channel. The scale-out channel is
+therefore limited as follows, which is an integration requirement.
 
 - Between two engines the channel may add at most 2 cycles (1.9 ns) in all,
   counting the beat's direction and the credit's.
@@ -512,7 +535,14 @@ Condition  Derivation                        W at least
 
 Two clk_fab cycles (4.0 ns) would leave 0.1 ns, which clock skew can take,
 so three clk_fab cycles are needed. The specified minimum of 8 clk_fab
-cycles covers it. A reset of one domain alone behaves as the interface
+cycles covers it.
+
+Neither reset clears the fields that the handshake holds across the
+crossing. ``req_index``, ``req_write`` and ``req_wdata`` change only when a
+new access is taken, which needs LINK_READY, and the link side's read data
+changes only at a request. The fields are therefore stable from the request
+toggle until the acknowledge, or until the reset of the other domain has
+cleared the request. A reset of one domain alone behaves as the interface
 specification, section 7.6, states, and the testbench applies each reset at
 its specified length.
 
@@ -932,33 +962,36 @@ a scan input wired to a D pin.
 The interface specification leaves some cases open. The design resolves
 them as given in the following table.
 
-==========================================  ==================================
-Case                                        Behaviour
-==========================================  ==================================
-write to a read-only register or field      OKAY response, no effect
-CTRL with START and ABORT both 1            START when idle, ABORT when busy
-BUSY after an abort                         stays 1 until the 4-cycle flush
-                                            ends, and START is ignored until
-                                            then
-BLOCKS = 0 or COUNT = 0                     that part of the operation is
-                                            complete at START, and with both
-                                            0 DONE follows at once
-framing error while idle                    recorded in STATUS, aborts
-                                            nothing
-framing error on a port                     the receive buffer is emptied and
-                                            beats are discarded up to and
-                                            including the next ``last``
-flush                                       all 16 phase-2 write tokens are
-                                            restored
-phase-2 writes while idle                   proceed as in an operation
-``so*_up``                                  1 whenever the link domain is out
-                                            of reset
-slice ``cfg_rx_enable`` high through reset  does not arm, a 0 and then a 1
-                                            are needed
-slice ``cfg_flush``                         does not disarm the ingress
-slice flush with a phase-2 shard held       ``xb_wr_free`` pulses for that
-                                            reserved segment
-==========================================  ==================================
+================================================  ==================================
+Case                                              Behaviour
+================================================  ==================================
+write to a read-only register or field            OKAY response, no effect
+CTRL with START and ABORT both 1                  START when idle, ABORT when busy
+BUSY after an abort                               stays 1 until the 4-cycle flush
+                                                  ends, and START is ignored until
+                                                  then
+BLOCKS = 0 or COUNT = 0                           that part of the operation is
+                                                  complete at START, and with both
+                                                  0 DONE follows at once
+framing error while idle                          recorded in STATUS, aborts
+                                                  nothing, and a port drops its
+                                                  partial block, the shards of it
+                                                  already in slices included
+framing error on a port                           the receive buffer is emptied,
+                                                  and the port takes no beat and
+                                                  grants no credit until its
+                                                  ``peer_up`` falls
+flush                                             all 16 phase-2 write tokens are
+                                                  restored
+phase-2 writes while idle                         proceed as in an operation
+``so*_up``                                        1 whenever the link domain is out
+                                                  of reset
+slice ``cfg_rx_enable`` high through reset        does not arm, a 0 and then a 1
+                                                  are needed
+slice ``cfg_flush``                               does not disarm the ingress
+slice flush, phase-2 shard held or part-written   ``xb_wr_free`` pulses for that
+                                                  reserved segment
+================================================  ==================================
 
 A link reset clears STATUS with the rest of the link domain, so an
 operation that it cuts is reported in FAB_STATUS.OP_CUT (interface

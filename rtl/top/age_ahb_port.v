@@ -101,11 +101,12 @@ module age_ahb_port (
     // flag that the reset clears, so the last busy value seen while the link
     // was usable tells whether an operation was running. The cut is taken
     // when the link stops being usable, so a write of 1 clears it in reset
-    // as well.
-    reg busy_last;
-    reg usable_last;
-    reg op_cut;
-    reg status_write;
+    // as well. A read in the write's data phase already sees the clear.
+    reg  busy_last;
+    reg  usable_last;
+    reg  op_cut;
+    reg  status_write;
+    wire clear_cut = status_write & ahb_hwdata[1];
 
     always @(posedge clk_fab) begin
         if (!ahb_hresetn) begin
@@ -123,7 +124,7 @@ module age_ahb_port (
 
             if (busy_last & usable_last & !link_usable) begin
                 op_cut <= 1'b1;
-            end else if (status_write & ahb_hwdata[1]) begin
+            end else if (clear_cut) begin
                 op_cut <= 1'b0;
             end
         end
@@ -148,7 +149,7 @@ module age_ahb_port (
                             if (word == 4'd0) begin
                                 ahb_hrdata <= ID_VALUE;
                             end else begin
-                                ahb_hrdata <= {30'd0, op_cut, link_usable};
+                                ahb_hrdata <= {30'd0, op_cut & ~clear_cut, link_usable};
                             end
                         end else if (!link_usable) begin
                             state <= ST_ERR1;

@@ -17,6 +17,11 @@ module age_tb;
   longint link_cycle = 0;
   longint fab_cycle  = 0;
 
+  // A test moves clk_link against clk_fab by setting link_delay_ns, which
+  // lengthens the next half period of clk_link once.
+  real    link_delay_ns = 0.0;
+  real    link_rise_ns  = 0.0;
+
   initial begin
     real period;
     period = 0.9412;
@@ -24,7 +29,13 @@ module age_tb;
       link_half_ns = period / 2.0;
     end
     #0.211;
-    forever #(link_half_ns) clk_link = ~clk_link;
+    forever begin
+      real extra;
+      extra         = link_delay_ns;
+      link_delay_ns = 0.0;
+      #(link_half_ns + extra);
+      clk_link = ~clk_link;
+    end
   end
 
   initial begin
@@ -38,6 +49,7 @@ module age_tb;
   end
 
   always @(posedge clk_link) link_cycle <= link_cycle + 1;
+  always @(posedge clk_link) link_rise_ns = $realtime;
   always @(posedge clk_fab)  fab_cycle  <= fab_cycle + 1;
 
   // ==========================================================================
@@ -719,6 +731,8 @@ module age_tb;
   int          peer_rx_drain_percent = 100;
   bit          peer_credit_script   [PORTS];
   bit          peer_script_bits     [PORTS][$];
+  int          peer_credit_delay    [PORTS];
+  longint      peer_credit_due      [PORTS][$];
 
   // send side, remote blocks that the engine receives
   int          peer_tx_credit       [PORTS];
@@ -735,6 +749,24 @@ module age_tb;
   int          peer_tx_interval = 256;
   int          so_buffer_max = 0;
   bit [63:0]   peer_random          [PORTS];
+
+  // send side, a block that no operation expects
+  int          peer_loose_left      [PORTS];
+  int          peer_loose_beat      [PORTS];
+  int          peer_loose_block     [PORTS];
+  int          peer_loose_every     [PORTS];
+  int          peer_loose_early     [PORTS];
+  int          peer_loose_sent      [PORTS];
+  longint      peer_loose_fault_cycle [PORTS];
+
+  // credits granted by the engine after a framing error of the peer
+  int          credit_settle_cycles = 6;
+  int          late_credits         [PORTS];
+
+  // beat times of both directions, for rates
+  bit          rate_watch = 1'b0;
+  longint      send_times           [PORTS][$];
+  longint      receive_times        [PORTS][$];
 
   localparam int RELEASE_ORDER_MARGIN = 24;
 
@@ -772,9 +804,32 @@ module age_tb;
       peer_tx_beats_up[p]     = 0;
       peer_tx_credits_up[p]   = 0;
       peer_random[p]          = 64'hBF58_476D_1CE4_E5B9 ^ (64'(p + 1) << 48);
+      peer_credit_delay[p]    = 0;
+      peer_loose_left[p]      = 0;
+      peer_loose_beat[p]      = 0;
+      peer_loose_block[p]     = 0;
+      peer_loose_every[p]     = 1;
+      peer_loose_early[p]     = -1;
+      peer_loose_sent[p]      = 0;
+      peer_loose_fault_cycle[p] = -1;
+      late_credits[p]         = 0;
     end
     for (int j = 0; j < RINGS; j++) peer_send_next[j] = 0;
   end
+
+  // Beats of a block that no operation expects carry operation number 0xDD
+  // and block numbers from 0xF000, so one that reaches an egress is named
+  // in the error.
+  function automatic logic [255:0] loose_beat(int port, int block, int index);
+    beat_tag_t tag;
+    tag.remote    = 1'b1;
+    tag.source    = 4'(port);
+    tag.block     = 16'hF000 | 16'(block);
+    tag.shard     = 3'((index / SHARD_BEATS) % BLOCK_SHARDS);
+    tag.beat      = 5'(index % SHARD_BEATS);
+    tag.operation = 8'hDD;
+    return beat_data(tag);
+  endfunction
 
   function automatic void peer_error(int port, string message);
     if (peer_rx_errors[port] < 3) fail(message);
@@ -862,6 +917,7 @@ module age_tb;
         peer_rx_buffer[p]      = 0;
         peer_rx_beat[p]        = 0;
         peer_rx_alive[p]       = 0;
+        peer_credit_due[p].delete();
         so_tx_credit[p]       <= 1'b0;
         if (checks_on && (so_tx_valid[p] === 1'b1) && (peer_down_age[p] > 4)) begin
           fail($sformatf("port %0d sends while peer_up is 0", p));
@@ -882,9 +938,20 @@ module age_tb;
           end else begin
             peer_rx_outstanding[p]--;
           end
-          if (!peer_credit_script[p]) peer_rx_buffer[p]++;
+          if (peer_credit_delay[p] > 0) begin
+            peer_credit_due[p].push_back(link_cycle + peer_credit_delay[p] - 1);
+          end else if (!peer_credit_script[p]) begin
+            peer_rx_buffer[p]++;
+          end
+          if (rate_watch) send_times[p].push_back(link_cycle);
           progress_cycle = link_cycle;
           peer_take(p, so_tx_last[p], so_tx_data[p]);
+        end
+        // A peer with a credit delay returns the credit of a beat that was
+        // at tx_data in cycle c in cycle c + delay.
+        while ((peer_credit_due[p].size() > 0) && (peer_credit_due[p][0] <= link_cycle)) begin
+          void'(peer_credit_due[p].pop_front());
+          peer_rx_pending[p]++;
         end
         // A scripted peer grants one credit in each cycle that its script
         // asks for, and takes the beats at once. Its usual credits wait
@@ -915,6 +982,9 @@ module age_tb;
           fail($sformatf("port %0d holds %0d credits granted by the engine, more than its buffer",
                          p, peer_tx_credit[p]));
         end
+        if ((peer_loose_fault_cycle[p] >= 0) && (link_cycle > peer_loose_fault_cycle[p] + credit_settle_cycles)) begin
+          late_credits[p]++;
+        end
       end
 
       send = 1'b0;
@@ -942,6 +1012,23 @@ module age_tb;
           if (peer_tx_stop_after[p] > 0) peer_tx_stop_after[p]--;
         end
       end
+      if (!send && alive && (peer_loose_left[p] > 0) && (peer_tx_credit[p] > 0)
+          && (link_cycle % peer_loose_every[p] == 0)) begin
+        send           = 1'b1;
+        progress_cycle = link_cycle;
+        data           = loose_beat(p, peer_loose_block[p], peer_loose_beat[p]);
+        last           = (peer_loose_beat[p] % SHARD_BEATS == SHARD_BEATS - 1);
+        if (peer_loose_beat[p] == peer_loose_early[p]) begin
+          last = 1'b1;
+          peer_loose_fault_cycle[p] = link_cycle;
+        end
+        peer_tx_credit[p]--;
+        peer_tx_beats_up[p]++;
+        peer_loose_beat[p]++;
+        peer_loose_left[p]--;
+        peer_loose_sent[p]++;
+      end
+      if (send && rate_watch) receive_times[p].push_back(link_cycle);
       so_rx_valid[p] <= send;
       so_rx_data[p]  <= data;
       so_rx_last[p]  <= last;
@@ -1555,7 +1642,8 @@ module age_tb;
 
   // Abort clean-up: the upstream stations and the peer stop, like engines
   // that were flushed together, and the ring is quiet before the next start.
-  task automatic quiesce_after_abort_body(int limit = 4000);
+  // Unless told otherwise, the peers then drop and raise their ups.
+  task automatic quiesce_after_abort_body(int limit = 4000, bit cycle_peers = 1'b1);
     longint deadline;
     longint quiet_since;
     sync_link();
@@ -1580,9 +1668,11 @@ module age_tb;
 
     // The peer drops and raises its up, which empties both receive buffers,
     // so no beat of the aborted operation reaches the next one.
-    for (int p = 0; p < PORTS; p++) so_peer_up[p] = 1'b0;
-    wait_link(32);
-    for (int p = 0; p < PORTS; p++) so_peer_up[p] = 1'b1;
+    if (cycle_peers) begin
+      for (int p = 0; p < PORTS; p++) so_peer_up[p] = 1'b0;
+      wait_link(32);
+      for (int p = 0; p < PORTS; p++) so_peer_up[p] = 1'b1;
+    end
     wait_link(64);
     egress_active = 1'b0;
     sends_active  = 1'b0;
@@ -1705,7 +1795,7 @@ module age_tb;
       case (service_command)
         SERVICE_BEGIN:        begin_operation_body(service_config, service_flag, service_option);
         SERVICE_FINISH:       finish_operation_body(service_limit);
-        SERVICE_QUIESCE:      quiesce_after_abort_body(service_limit);
+        SERVICE_QUIESCE:      quiesce_after_abort_body(service_limit, service_flag);
         SERVICE_RESET_VALUES: check_reset_values_body(service_text);
         SERVICE_AFTER_RESET:  after_link_reset_body(service_text, service_flag);
         default:              fail($sformatf("unknown service %0d", service_command));
@@ -1726,8 +1816,9 @@ module age_tb;
     run_service(SERVICE_FINISH);
   endtask
 
-  task automatic quiesce_after_abort(int limit = 4000);
+  task automatic quiesce_after_abort(int limit = 4000, bit cycle_peers = 1'b1);
     service_limit = limit;
+    service_flag  = cycle_peers;
     run_service(SERVICE_QUIESCE);
   endtask
 
@@ -1810,18 +1901,33 @@ module age_tb;
     $display("test %s seed %0d", test_name, seed_value);
 
     initial_reset();
-    case (test_name)
-      "workload":     test_workload();
-      "registers":    test_registers();
-      "resets":       test_resets();
-      "handshake":    test_handshake();
-      "backpressure": test_backpressure();
-      "framing":      test_framing();
-      "reserve":      test_reserve();
-      "random":       test_random();
-      "xcheck":       test_xcheck();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // A run may name several tests joined by '+', run one after another
+    begin
+      string names [$];
+      int    start;
+      start = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if ((i == test_name.len()) || (test_name[i] == "+")) begin
+          names.push_back(test_name.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+      foreach (names[n]) begin
+        case (names[n])
+          "workload":       test_workload();
+          "registers":      test_registers();
+          "resets":         test_resets();
+          "handshake":      test_handshake();
+          "backpressure":   test_backpressure();
+          "framing":        test_framing();
+          "reserve":        test_reserve();
+          "random":         test_random();
+          "xcheck":         test_xcheck();
+          default:          fail($sformatf("unknown test %s", names[n]));
+        endcase
+      end
+    end
     $display("cycles with the link-domain ports checked closed: %0d", closed_cycles);
     $display("pass-through words checked: %0d", ft_checked);
     if (ft_checked == 0) fail("pass-through never checked");

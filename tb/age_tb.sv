@@ -1924,6 +1924,8 @@ module age_tb;
           "reserve":        test_reserve();
           "random":         test_random();
           "xcheck":         test_xcheck();
+          "port_drop":      test_port_drop();
+          "short_down":     test_short_down();
           default:          fail($sformatf("unknown test %s", names[n]));
         endcase
       end

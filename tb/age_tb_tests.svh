@@ -990,6 +990,350 @@
   endtask
 
   // ==========================================================================
+  // Cases that start from a fresh engine
+  // ==========================================================================
+  localparam int PORT_WAIT_CYCLES = 4000;
+
+  // Both resets at their minimum lengths with the peers down, so that a
+  // case starts with nothing staged and every port stop cleared.
+  task automatic restart_engine();
+    sync_link();
+    egress_active = 1'b0;
+    sends_active  = 1'b0;
+    for (int j = 0; j < RINGS; j++) begin
+      ingress_mode[j]      = MODE_QUIET;
+      egress_hold_until[j] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      peer_tx_enable[p]         = 1'b0;
+      peer_loose_left[p]        = 0;
+      peer_loose_fault_cycle[p] = -1;
+      peer_credit_delay[p]      = 0;
+      so_peer_up[p]             = 1'b0;
+    end
+    wait_link(8);
+    fork
+      link_reset_pulse();
+      fab_reset_pulse();
+    join
+    wait_link_ready();
+    reset_streams();
+    sync_link();
+    for (int p = 0; p < PORTS; p++) so_peer_up[p] = 1'b1;
+    wait_link(64);
+  endtask
+
+  task automatic arm_ingress();
+    reg_write_ok(REG_CTRL, 32'h0);
+    reg_write_ok(REG_CTRL, CTRL_RX_ENABLE);
+  endtask
+
+  // The model of an operation is set up before its START, so that the
+  // peers can send its remote blocks while the engine is idle.
+  task automatic prepare_operation(age_config c);
+    operation_number++;
+    $display("[%0t] operation %0d prepared: %s", $time, operation_number, c.text());
+    reset_streams();
+    model.start(c, operation_number);
+    sync_link();
+    peer_tx_start = link_cycle;
+  endtask
+
+  task automatic launch_operation(age_config c);
+    program_operation(c);
+    egress_active = 1'b1;
+    sends_active  = 1'b1;
+    arm_ingress();
+    sync_link();
+    for (int j = 0; j < RINGS; j++) begin
+      ingress_limit[j] = model.ingress_total();
+      ingress_mode[j]  = MODE_OPERATION;
+    end
+    reg_write_ok(REG_CTRL, CTRL_RX_ENABLE | CTRL_START);
+    $display("[%0t] operation %0d started", $time, operation_number);
+  endtask
+
+  task automatic wait_remote_sent(int port, int blocks, string what);
+    longint deadline;
+    deadline = link_cycle + PORT_WAIT_CYCLES;
+    while ((peer_tx_position[port] < blocks) && (link_cycle < deadline)) wait_link(4);
+    if (peer_tx_position[port] < blocks) begin
+      fail($sformatf("%s: port %0d took %0d beats of remote block %0d, the rest waited for credits", what, port,
+                     peer_tx_beat[port], peer_tx_position[port]));
+    end
+  endtask
+
+  // A block outside any operation: `every` 2 sends on every second cycle,
+  // and `early` puts a last on that beat of the block
+  task automatic send_loose(int port, int block, int beats, int every, int early);
+    sync_link();
+    peer_loose_block[port]       = block;
+    peer_loose_beat[port]        = 0;
+    peer_loose_sent[port]        = 0;
+    peer_loose_every[port]       = every;
+    peer_loose_early[port]       = early;
+    peer_loose_fault_cycle[port] = -1;
+    late_credits[port]           = 0;
+    peer_loose_left[port]        = beats;
+  endtask
+
+  task automatic wait_loose(int port, int beats, string what);
+    longint deadline;
+    deadline = link_cycle + PORT_WAIT_CYCLES;
+    while ((peer_loose_sent[port] < beats) && (link_cycle < deadline)) wait_link(1);
+    if (peer_loose_sent[port] < beats) begin
+      fail($sformatf("%s: port %0d took %0d of %0d beats, the rest waited for credits", what, port,
+                     peer_loose_sent[port], beats));
+    end
+  endtask
+
+  // The peer gives up its block and goes down for exactly `cycles` rising
+  // clk_link edges. The fall ends any stop of the port.
+  task automatic peer_down(int port, int cycles);
+    sync_link();
+    peer_loose_left[port]        = 0;
+    peer_loose_fault_cycle[port] = -1;
+    peer_tx_enable[port]         = 1'b0;
+    so_peer_up[port]             = 1'b0;
+    wait_link(cycles);
+    so_peer_up[port] = 1'b1;
+    $display("[%0t] so%0d_peer_up low for %0d cycles", $time, port, cycles);
+  endtask
+
+  task automatic expect_fresh_credits(int port, string what);
+    wait_link(48);
+    if (peer_tx_credit[port] != RECEIVE_BUFFER_BEATS) begin
+      fail($sformatf("%s: port %0d granted %0d credits once its peer was up again, expected %0d", what, port,
+                     peer_tx_credit[port], RECEIVE_BUFFER_BEATS));
+    end
+  endtask
+
+  // ==========================================================================
+  // Scale-out port events while no operation runs
+  // ==========================================================================
+  localparam int EVENT_DOWN    = 0;
+  localparam int EVENT_FRAMING = 1;
+  localparam int DOWN_CYCLES   = 20;
+
+  // Port 0's peer starts a block at half rate. Either its peer_up falls for
+  // 20 cycles after 40 beats, while shard 1 is being written into slice 1,
+  // or the first shard carries a last on beat `early`. After the error the
+  // peer goes on sending while it holds credits.
+  task automatic port_event(int kind, int early, string what);
+    if (kind == EVENT_DOWN) begin
+      send_loose(0, 1, BLOCK_BEATS, 2, -1);
+      wait_loose(0, 40, what);
+      peer_down(0, DOWN_CYCLES);
+    end else begin
+      send_loose(0, 1, BLOCK_BEATS, 2, early);
+      wait_loose(0, early + 1, what);
+      wait_link(200);
+      sync_link();
+      peer_loose_left[0] = 0;
+      $display("[%0t] port 0 peer sent %0d beats after its early last", $time, peer_loose_sent[0] - early - 1);
+    end
+  endtask
+
+  // Port 1 delivers a whole remote block while idle, then port 0 has its
+  // event. The next operation must forward port 1's shards, port 1 must take
+  // another block, and port 0 must come back through its peer_up with a new
+  // block that a later operation forwards.
+  task automatic drop_idle_case(int kind, int early);
+    age_config first;
+    age_config second;
+    string     what;
+    if (kind == EVENT_DOWN) what = "port_drop a: port 0 peer_up low while idle";
+    else what = $sformatf("port_drop a2: last on beat %0d of port 0 while idle", early);
+    $display("[%0t] %s", $time, what);
+    restart_engine();
+    arm_ingress();
+
+    // port 1's block lands in every slice
+    first = small_config(1, 1, 2, 1'b1, 1'b0);
+    first.port_map = 8'hFF;
+    prepare_operation(first);
+    peer_tx_enable[1] = 1'b1;
+    wait_remote_sent(1, 1, {what, ", port 1 before the event"});
+    wait_link(64);
+
+    port_event(kind, early, what);
+    if (kind == EVENT_FRAMING) begin
+      expect_status(32'h1 << 16, 32'h0003_FF07, {what, ", error recorded and nothing aborted"});
+    end
+
+    // the operation forwards port 1's shards
+    launch_operation(first);
+    finish_operation();
+
+    // port 1 takes another block
+    send_loose(1, 2, BLOCK_BEATS, 1, -1);
+    wait_loose(1, BLOCK_BEATS, {what, ", port 1 after the operation"});
+    wait_link(64);
+    if (peer_tx_credit[1] != RECEIVE_BUFFER_BEATS) begin
+      fail($sformatf("%s: port 1 holds %0d credits after its second block, expected %0d", what,
+                     peer_tx_credit[1], RECEIVE_BUFFER_BEATS));
+    end
+
+    if (kind == EVENT_FRAMING) begin
+      if (late_credits[0] != 0) begin
+        fail($sformatf("%s: port 0 granted %0d credits after its framing error, before its peer_up fell", what,
+                       late_credits[0]));
+      end
+    end
+
+    // port 0 after a fall and rise of its peer_up
+    second = small_config(1, 1, 2, 1'b0, 1'b0);
+    second.port_map = 8'hFF;
+    prepare_operation(second);
+    peer_down(0, DOWN_CYCLES);
+    expect_fresh_credits(0, what);
+    sync_link();
+    peer_tx_enable[0] = 1'b1;
+    wait_remote_sent(0, 1, {what, ", port 0 after its peer_up returned"});
+    wait_link(64);
+    launch_operation(second);
+    finish_operation();
+  endtask
+
+  // Port 0 delivers shards 0 to 3 of a block, whole, then its peer_up
+  // falls. The next block's eight shards must be the ones forwarded.
+  task automatic drop_whole_shards_case();
+    age_config c;
+    string     what;
+    longint    deadline;
+    what = "port_drop a3: port 0 peer_up low after four whole shards";
+    $display("[%0t] %s", $time, what);
+    restart_engine();
+    arm_ingress();
+    c = small_config(1, 1, 2, 1'b0, 1'b0);
+    c.port_map = 8'hFF;
+    prepare_operation(c);
+
+    send_loose(0, 3, 4 * SHARD_BEATS, 1, -1);
+    wait_loose(0, 4 * SHARD_BEATS, what);
+    deadline = link_cycle + 400;
+    while ((peer_tx_credit[0] != RECEIVE_BUFFER_BEATS) && (link_cycle < deadline)) wait_link(1);
+    if (peer_tx_credit[0] != RECEIVE_BUFFER_BEATS) begin
+      fail($sformatf("%s: port 0 holds %0d credits after four shards, expected %0d", what, peer_tx_credit[0],
+                     RECEIVE_BUFFER_BEATS));
+    end
+    wait_link(32);
+
+    peer_down(0, DOWN_CYCLES);
+    expect_fresh_credits(0, what);
+    sync_link();
+    peer_tx_enable[0] = 1'b1;
+    wait_remote_sent(0, 1, {what, ", the new block"});
+    wait_link(64);
+    launch_operation(c);
+    finish_operation();
+  endtask
+
+  // An operation leaves link 3's eight shards waiting on a held tx_ready
+  // after DONE. Port 0's event must not touch them.
+  task automatic drop_egress_case(int kind, int early);
+    age_config   c;
+    string       what;
+    logic [31:0] status;
+    longint      deadline;
+    if (kind == EVENT_DOWN) what = "port_drop b: port 0 peer_up low with link 3 held";
+    else what = $sformatf("port_drop b: last on beat %0d of port 0 with link 3 held", early);
+    $display("[%0t] %s", $time, what);
+    restart_engine();
+    arm_ingress();
+    c = small_config(1, 0, 0);
+    c.send_enable = 1'b0;
+    prepare_operation(c);
+    sync_link();
+    egress_hold_until[3] = link_cycle + 1000000;
+    launch_operation(c);
+
+    wait_status(STATUS_DONE | STATUS_ABORTED, 20000, status);
+    if ((status & 32'h0003_FF07) !== STATUS_DONE) begin
+      fail($sformatf("%s: STATUS 0x%08h with link 3 held, expected DONE alone%s", what, status, progress_text()));
+    end
+
+    port_event(kind, early, what);
+    wait_link(100);
+
+    sync_link();
+    egress_hold_until[3] = 0;
+    deadline = link_cycle + 4000;
+    progress_cycle = link_cycle;
+    while (!egress_complete() && (link_cycle < deadline) && !stalled()) wait_link(16);
+    if (!egress_complete()) begin
+      fail($sformatf("%s: link 3 forwarded %0d of %0d shards and %0d beats of the next once tx_ready returned%s",
+                     what, egress_shard[3], model.egress[3].size(), egress_beat[3], progress_text()));
+    end
+    reg_check(REG_RELEASED, 32'(model.released_total()), {what, ", RELEASED"});
+    wait_link(32);
+    sync_link();
+    egress_active = 1'b0;
+    sends_active  = 1'b0;
+  endtask
+
+  task automatic test_port_drop();
+    drop_idle_case(EVENT_DOWN, -1);
+    drop_idle_case(EVENT_FRAMING, 13);
+    drop_whole_shards_case();
+    drop_egress_case(EVENT_DOWN, -1);
+    drop_egress_case(EVENT_FRAMING, 5);
+  endtask
+
+  // ==========================================================================
+  // Short peer_up low during an operation
+  // ==========================================================================
+  // GAP 20 with one block keeps the operation running until the abort. A
+  // low of 4 cycles is a whole down event at the peer_up input, and the
+  // fall that aborts ends the port's stop, so the port must grant its whole
+  // buffer once peer_up is back and write every beat that it takes.
+  task automatic short_down_case(int low);
+    age_config running;
+    age_config next;
+    string     what;
+    longint    deadline;
+    what = $sformatf("short_down: so0_peer_up low for %0d cycles", low);
+    $display("[%0t] %s", $time, what);
+    restart_engine();
+
+    running = new();
+    running.blocks       = 1;
+    running.fwd_mask     = 8'hFF;
+    running.remote_count = 1;
+    running.remote_gap   = 20;
+    prepare_operation(running);
+    launch_operation(running);
+    sync_link();
+    peer_tx_start     = link_cycle;
+    peer_tx_enable[0] = 1'b1;
+    deadline = link_cycle + PORT_WAIT_CYCLES;
+    while (((peer_tx_beat[0] < 40) || (ingress_index[0] < 3 * SHARD_BEATS)) && (link_cycle < deadline)) wait_link(1);
+    if (peer_tx_beat[0] < 40) fail($sformatf("%s: port 0 took %0d beats before the event", what, peer_tx_beat[0]));
+
+    peer_down(0, low);
+    expect_abort(32'h0, 1'b0, what);
+    quiesce_after_abort(4000, 1'b0);
+    if (peer_tx_credit[0] != RECEIVE_BUFFER_BEATS) begin
+      fail($sformatf("%s: port 0 granted %0d credits once peer_up was back, expected %0d", what,
+                     peer_tx_credit[0], RECEIVE_BUFFER_BEATS));
+    end
+
+    // a new block on those credits, forwarded by the next operation
+    next = small_config(1, 1, 2, 1'b0, 1'b0);
+    next.send_enable = 1'b0;
+    prepare_operation(next);
+    peer_tx_enable[0] = 1'b1;
+    wait_remote_sent(0, 1, {what, ", the new block"});
+    wait_link(64);
+    launch_operation(next);
+    finish_operation();
+  endtask
+
+  task automatic test_short_down();
+    for (int low = 4; low <= 14; low++) short_down_case(low);
+  endtask
+
+  // ==========================================================================
   // Four-state check
   // ==========================================================================
   task automatic test_xcheck();

@@ -1373,6 +1373,135 @@ module age_tb;
     end
   end
 
+`ifdef AGE_CROSSING_MONITOR
+  // ==========================================================================
+  // Register handshake fields across the clock crossing
+  // ==========================================================================
+  // This part reads and forces nets inside the design. Only the project's
+  // own runs build it, because the bench that sign-off runs must keep to
+  // the ports.
+  localparam bit CROSSING_MONITOR = 1'b1;
+
+  bit          crossing_watch     = 1'b0;
+  int          crossing_faults    = 0;
+  int          field_faults       = 0;
+  int          answer_faults      = 0;
+  int          requests_seen      = 0;
+  real         request_time       = -1.0;
+  bit          request_open       = 1'b0;
+  logic [36:0] request_held;
+  bit          answer_open        = 1'b0;
+  real         answer_time        = 0.0;
+  logic [31:0] answer_held;
+  bit          fab_side_reset     = 1'b0;
+  bit          link_side_reset    = 1'b0;
+  int          link_reset_fab_age = 100;
+
+  function automatic logic [36:0] request_fields();
+    return {dut.u_ahb.req_write, dut.u_ahb.req_index, dut.u_ahb.req_wdata};
+  endfunction
+
+  // the first three of each kind are printed, and all are counted
+  function automatic void crossing_fault(bit answer, string message);
+    if ((answer ? answer_faults : field_faults) < 3) fail(message);
+    if (answer) answer_faults++;
+    else field_faults++;
+    crossing_faults++;
+  endfunction
+
+  // A toggle that falls while either reset holds the fabric side is
+  // cleared, not flipped by a request. The fabric side holds the link reset
+  // for two synchronizer stages after the pin rises, counted here with one
+  // edge of margin.
+  always @(posedge clk_fab) begin
+    link_reset_fab_age = (rst_link_n !== 1'b1) ? 0 : link_reset_fab_age + 1;
+    fab_side_reset     = (ahb_hresetn !== 1'b1) || (link_reset_fab_age <= 3);
+  end
+
+  always @(posedge clk_link) begin
+    link_side_reset = (dut.u_regs.rst_n !== 1'b1) || (dut.u_regs.ahb_rst_n !== 1'b1);
+    if (request_open && link_side_reset) request_open = 1'b0;
+  end
+
+  // request: the fields are taken 10 ps after the flip, so that a field
+  // loaded on the flip's own edge counts as held
+  always @(dut.u_ahb.req_toggle) begin
+    if (crossing_watch && !((dut.u_ahb.req_toggle === 1'b0) && fab_side_reset)) begin
+      answer_open  = 1'b0;
+      request_open = 1'b1;
+      request_time = $realtime;
+      requests_seen++;
+      #0.01;
+      request_held = request_fields();
+    end
+  end
+
+  always @(dut.u_ahb.req_index or dut.u_ahb.req_write or dut.u_ahb.req_wdata) begin
+    if (crossing_watch && request_open && ($realtime > request_time + 0.005)
+        && (request_fields() !== request_held)) begin
+      crossing_fault(1'b0, $sformatf("request fields changed from %h to %h %0.3f ns after the request toggle, before the link side took the request",
+                                     request_held, request_fields(), $realtime - request_time));
+      request_open = 1'b0;
+    end
+  end
+
+  // acknowledge: the read data must hold until the next request
+  always @(dut.u_regs.ack_toggle) begin
+    if (crossing_watch) begin
+      request_open = 1'b0;
+      if (!link_side_reset) begin
+        answer_open = 1'b1;
+        answer_time = $realtime;
+        #0.01;
+        answer_held = dut.u_regs.rdata;
+      end
+    end
+  end
+
+  always @(dut.u_regs.rdata) begin
+    if (crossing_watch && answer_open && ($realtime > answer_time + 0.005) && (dut.u_regs.rdata !== answer_held)) begin
+      crossing_fault(1'b1, $sformatf("u_regs.rdata changed from %h to %h %0.3f ns after the acknowledge, before the next request",
+                                     answer_held, dut.u_regs.rdata, $realtime - answer_time));
+      answer_open = 1'b0;
+    end
+  end
+
+  // Wire delay between the domains: the link side sees req_write,
+  // req_index[2] and req_wdata 900 ps after their clk_fab edge and the
+  // other index bits 50 ps after it.
+  wire        late_write;
+  wire        late_index_slow;
+  wire [3:0]  late_index_fast;
+  wire [31:0] late_wdata;
+
+  assign #0.9  late_write      = dut.u_ahb.req_write;
+  assign #0.9  late_index_slow = dut.u_ahb.req_index[2];
+  assign #0.05 late_index_fast = dut.u_ahb.req_index;
+  assign #0.9  late_wdata      = dut.u_ahb.req_wdata;
+
+  task automatic skew_request_fields(bit on);
+    if (on) begin
+      force dut.u_regs.req_write = late_write;
+      force dut.u_regs.req_index = {late_index_fast[3], late_index_slow, late_index_fast[1:0]};
+      force dut.u_regs.req_wdata = late_wdata;
+    end else begin
+      release dut.u_regs.req_write;
+      release dut.u_regs.req_index;
+      release dut.u_regs.req_wdata;
+    end
+  endtask
+`else
+  localparam bit CROSSING_MONITOR = 1'b0;
+
+  bit          crossing_watch  = 1'b0;
+  int          crossing_faults = 0;
+  int          requests_seen   = 0;
+  real         request_time    = -1.0;
+
+  task automatic skew_request_fields(bit on);
+  endtask
+`endif
+
   // ==========================================================================
   // Register access tasks
   // ==========================================================================
@@ -1926,6 +2055,8 @@ module age_tb;
           "xcheck":         test_xcheck();
           "port_drop":      test_port_drop();
           "short_down":     test_short_down();
+          "op_cut":         test_op_cut();
+          "handshake_hold": test_handshake_hold();
           default:          fail($sformatf("unknown test %s", names[n]));
         endcase
       end

@@ -1334,6 +1334,276 @@
   endtask
 
   // ==========================================================================
+  // OP_CUT cleared during and after a link reset
+  // ==========================================================================
+  task automatic expect_fab_status(logic [31:0] expected, string what);
+    logic [31:0] data;
+    int          response;
+    reg_read(REG_FAB_STATUS, data, response);
+    if ((response != RESP_OKAY) || (data !== expected)) begin
+      fail($sformatf("%s: FAB_STATUS %s 0x%08h, expected OKAY 0x%08h", what, response_text(response), data, expected));
+    end
+  endtask
+
+  // FAB_STATUS is read until LINK_READY returns and for a while after it.
+  // OP_CUT, once cleared, must not come back from the same reset.
+  task automatic poll_until_ready(string what);
+    logic [31:0] data;
+    int          response;
+    int          after;
+    bit          wrong;
+    after = -1;
+    wrong = 1'b0;
+    for (int i = 0; (i < 200) && (after < 12) && !wrong; i++) begin
+      reg_read(REG_FAB_STATUS, data, response);
+      if ((response != RESP_OKAY) || (data[1] !== 1'b0) || (data[31:2] !== '0)) begin
+        fail($sformatf("%s: FAB_STATUS %s 0x%08h, expected OKAY 0x00000000 or 0x00000001", what,
+                       response_text(response), data));
+        wrong = 1'b1;
+      end else if (data[0] === 1'b1) begin
+        after++;
+      end else if (after >= 0) begin
+        fail($sformatf("%s: LINK_READY fell again", what));
+        wrong = 1'b1;
+      end
+    end
+    if (!wrong && (after < 12)) fail($sformatf("%s: LINK_READY did not return", what));
+  endtask
+
+  task automatic op_cut_case(bit at_release);
+    age_config   c;
+    string       what;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    int          response;
+    if (at_release) what = "op_cut: OP_CUT written 1 between the link reset's release and LINK_READY";
+    else what = "op_cut: OP_CUT written 1 during the link reset";
+    $display("[%0t] %s", $time, what);
+    restart_engine();
+    c = small_config(2, 0, 0);
+    c.send_enable = 1'b0;
+    begin_operation(c, 1'b1, 1'b0);
+    expect_status(STATUS_BUSY, 32'h0003_FF07, {what, ", before the reset"});
+    sync_link();
+    egress_active = 1'b0;
+    sends_active  = 1'b0;
+
+    if (!at_release) begin
+      rst_link_n = 1'b0;
+      wait_link(20);
+      expect_fab_status(FAB_OP_CUT, {what, ", 20 cycles into the reset"});
+      reg_write(REG_FAB_STATUS, FAB_OP_CUT, response);
+      if (response != RESP_OKAY) fail($sformatf("%s: write of FAB_STATUS: %s", what, response_text(response)));
+      expect_fab_status(32'h0, {what, ", after the write"});
+      for (int i = 0; i < 8; i++) expect_fab_status(32'h0, {what, ", later in the reset"});
+      rst_link_n = 1'b1;
+    end else begin
+      link_reset_pulse();
+
+      // read, write and read back to back: the first read shows that the
+      // write came before LINK_READY
+      ahb_requests.delete();
+      ahb_requests.push_back(request_of(1'b0, REG_FAB_STATUS, 32'h0));
+      ahb_requests.push_back(request_of(1'b1, REG_FAB_STATUS, FAB_OP_CUT));
+      ahb_requests.push_back(request_of(1'b0, REG_FAB_STATUS, 32'h0));
+      ahb_run();
+      status_before = ahb_result_data[0];
+      status_after  = ahb_result_data[2];
+      if ((ahb_result_resp[0] != RESP_OKAY) || (status_before !== FAB_OP_CUT)) begin
+        fail($sformatf("%s: FAB_STATUS %s 0x%08h before the write, expected OKAY 0x%08h", what,
+                       response_text(ahb_result_resp[0]), status_before, FAB_OP_CUT));
+      end
+      if (ahb_result_resp[1] != RESP_OKAY) begin
+        fail($sformatf("%s: write of FAB_STATUS: %s", what, response_text(ahb_result_resp[1])));
+      end
+      if ((ahb_result_resp[2] != RESP_OKAY) || (status_after[31:1] !== '0)) begin
+        fail($sformatf("%s: FAB_STATUS %s 0x%08h after the write, expected OKAY 0x00000000 or 0x00000001", what,
+                       response_text(ahb_result_resp[2]), status_after));
+      end
+    end
+    poll_until_ready({what, ", after the reset"});
+  endtask
+
+  task automatic test_op_cut();
+    op_cut_case(1'b0);
+    op_cut_case(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Register handshake under a reset of its holding domain
+  // ==========================================================================
+  localparam int HOLD_READ_STEPS = 40;
+  localparam int HOLD_PHASES     = 200;
+
+  // REMOTE is read with the link reset falling 10 to 12 ns after the
+  // clk_fab edge that starts the read's address phase, in 50 ps steps.
+  task automatic hold_read_sweep();
+    logic [31:0] data;
+    int          response;
+    int          errors;
+    int          kept;
+    real         offset;
+    errors = 0;
+    kept   = 0;
+    for (int step = 0; step <= HOLD_READ_STEPS; step++) begin
+      offset = 10.0 + 0.05 * step;
+      wait_link_ready();
+      reg_write_ok(REG_REMOTE, 32'h0000_5A5A);
+      response = RESP_CUT;
+      fork
+        reg_read(REG_REMOTE, data, response);
+        begin
+          wait (ahb_active === 1'b1);
+          #(offset);
+          link_reset_pulse();
+        end
+      join
+      if (response == RESP_ERROR) begin
+        errors++;
+      end else if ((response == RESP_OKAY) && (data === 32'h0000_5A5A)) begin
+        kept++;
+      end else begin
+        fail($sformatf("handshake_hold: REMOTE read with rst_link_n falling %0.2f ns after its address phase: %s 0x%08h, expected ERROR or OKAY 0x00005a5a",
+                       offset, response_text(response), data));
+      end
+    end
+    $display("handshake_hold: REMOTE reads cut by the link reset: %0d ERROR, %0d OKAY with the value written",
+             errors, kept);
+  endtask
+
+  task automatic hold_write_baseline();
+    wait_link_ready();
+    reg_write_ok(REG_CTRL, CTRL_RX_ENABLE);
+    reg_write_ok(REG_FWD_MASK, 32'h0000_005A);
+    reg_write_ok(REG_SEND, 32'h0000_2311);
+    reg_write_ok(REG_REMOTE, 32'h0103_0407);
+    reg_write_ok(REG_BLOCKS, 32'h0000_0011);
+  endtask
+
+  // BLOCKS = 0x0041 is written with ahb_hresetn asserted on the clk_fab edge
+  // at which the request toggle flips, the third after the job is taken.
+  // clk_link is moved before each write so that its last rising edge before
+  // that clk_fab edge falls at each of HOLD_PHASES points of its period.
+  task automatic hold_write_sweep();
+    logic [31:0] data;
+    int          response;
+    int          written;
+    int          kept;
+    real         period;
+    real         phase;
+    real         shift;
+    real         flip;
+    real         seen;
+    int          bad;
+    int          faults_before;
+    written = 0;
+    kept    = 0;
+    bad     = 0;
+    faults_before = crossing_faults;
+    hold_write_baseline();
+
+    // the period as simulated, whose half periods are rounded to 1 ps
+    @(posedge clk_link);
+    period = $realtime;
+    @(posedge clk_link);
+    period = $realtime - period;
+    skew_request_fields(1'b1);
+    for (int step = 0; step < HOLD_PHASES; step++) begin
+      phase = period * step / HOLD_PHASES;
+      @(posedge clk_fab);
+      shift = ($realtime - link_rise_ns) + 6.0 - phase;
+      shift = shift - period * $floor(shift / period);
+      link_delay_ns = shift;
+      response = RESP_CUT;
+      fork
+        reg_write(REG_BLOCKS, 32'h0000_0041, response);
+        begin
+          wait (ahb_active === 1'b1);
+          @(negedge clk_fab);
+          @(negedge clk_fab);
+          fab_reset_length  = FAB_RESET_FAB_CYCLES;
+          fab_reset_request = 1'b1;
+          @(posedge clk_fab);
+          flip = $realtime;
+          seen = flip - link_rise_ns;
+          seen = seen - period * $floor((seen - phase) / period + 0.5);
+          #0.02;
+          if ((seen < phase - 0.002) || (seen > phase + 0.002)) begin
+            fail($sformatf("handshake_hold: clk_link rose %0.3f ns before the reset's edge, the sweep wanted %0.3f",
+                           seen, phase));
+          end
+          if (CROSSING_MONITOR && ((request_time < flip - 0.001) || (request_time > flip + 0.001))) begin
+            fail($sformatf("handshake_hold: the request toggle did not flip on the edge that asserts ahb_hresetn (phase %0.3f ns)",
+                           phase));
+          end
+        end
+      join
+
+      wait_link_ready();
+      reg_read_ok(REG_BLOCKS, data);
+      if (data === 32'h0000_0041) begin
+        written++;
+        reg_write_ok(REG_BLOCKS, 32'h0000_0011);
+      end else if (data === 32'h0000_0011) begin
+        kept++;
+      end else begin
+        fail($sformatf("handshake_hold: BLOCKS 0x%08h after a write cut at link phase %0.3f ns, expected 0x00000041 or 0x00000011",
+                       data, phase));
+        bad++;
+      end
+      reg_read_ok(REG_CTRL, data);
+      if (data !== CTRL_RX_ENABLE) begin
+        fail($sformatf("handshake_hold: CTRL 0x%08h after a BLOCKS write cut at link phase %0.3f ns", data, phase));
+        bad++;
+      end
+      reg_read_ok(REG_STATUS, data);
+      if ((data & 32'h0003_FF07) !== 32'h0) begin
+        fail($sformatf("handshake_hold: STATUS 0x%08h after a BLOCKS write cut at link phase %0.3f ns, START pulsed",
+                       data, phase));
+        bad++;
+      end
+
+      // a stray write or START leaves state behind, so the rest of the
+      // sweep starts from a link reset
+      if (bad > 0) begin
+        $display("handshake_hold: write sweep stopped at link phase %0.3f ns", phase);
+        link_reset_pulse();
+        hold_write_baseline();
+        break;
+      end
+    end
+    skew_request_fields(1'b0);
+
+    // the other registers, and no late repeat of the write
+    wait_fab(20);
+    reg_check(REG_BLOCKS, 32'h0000_0011, "handshake_hold: BLOCKS after the sweep");
+    reg_check(REG_FWD_MASK, 32'h0000_005A, "handshake_hold: FWD_MASK after the sweep");
+    reg_check(REG_SEND, 32'h0000_2311, "handshake_hold: SEND after the sweep");
+    reg_check(REG_REMOTE, 32'h0103_0407, "handshake_hold: REMOTE after the sweep");
+    $display("handshake_hold: BLOCKS written in %0d and kept in %0d of %0d link phases at the reset's edge",
+             written, kept, HOLD_PHASES);
+    if (CROSSING_MONITOR) begin
+      $display("handshake_hold: %0d changes of held fields in the write sweep", crossing_faults - faults_before);
+    end
+  endtask
+
+  task automatic test_handshake_hold();
+    restart_engine();
+    crossing_watch = 1'b1;
+    hold_read_sweep();
+    hold_write_sweep();
+    crossing_watch = 1'b0;
+    if (CROSSING_MONITOR) begin
+      $display("handshake_hold: %0d requests watched across the crossing, %0d changes of held fields",
+               requests_seen, crossing_faults);
+      if (crossing_faults > 0) fail($sformatf("handshake_hold: %0d changes of held fields across the crossing", crossing_faults));
+      if (requests_seen == 0) fail("handshake_hold: the crossing monitor saw no request");
+    end else begin
+      $display("handshake_hold: crossing monitor not built, ports checked alone");
+    end
+  endtask
+
+  // ==========================================================================
   // Four-state check
   // ==========================================================================
   task automatic test_xcheck();

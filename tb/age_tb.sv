@@ -2057,6 +2057,7 @@ module age_tb;
           "short_down":     test_short_down();
           "op_cut":         test_op_cut();
           "handshake_hold": test_handshake_hold();
+          "port_rate":      test_port_rate();
           default:          fail($sformatf("unknown test %s", names[n]));
         endcase
       end

@@ -1604,6 +1604,107 @@
   endtask
 
   // ==========================================================================
+  // Scale-out port rates
+  // ==========================================================================
+  // Average cycles that `group` beats took from beat `first` to beat `last`
+  function automatic real group_cycles(longint times[$], int first, int last, int group);
+    real cycles;
+    cycles = 0.0;
+    if (last < times.size()) cycles = real'(times[last] - times[first]) * group / (last - first);
+    return cycles;
+  endfunction
+
+  function automatic string cycles_text(real cycles);
+    string text;
+    if (cycles == $floor(cycles)) text = $sformatf("%0d", int'(cycles));
+    else text = $sformatf("%0.2f", cycles);
+    return text;
+  endfunction
+
+  task automatic check_rate(string what, int group, real cycles, int expected, int beats);
+    real rate;
+    rate = (cycles > 0.0) ? group / cycles : 0.0;
+    $display("port_rate %s: %0d beats per %s cycles (%0.3f a cycle); requirement 1 beat a cycle: %s", what, group,
+             cycles_text(cycles), rate, (rate >= 1.0) ? "met" : "not met");
+    if (beats == 0) begin
+      fail($sformatf("port_rate %s: no beats measured", what));
+    end else if ((cycles < expected - 0.001) || (cycles > expected + 0.001)) begin
+      fail($sformatf("port_rate %s: %0d beats per %s cycles, the derivation gives %0d", what, group,
+                     cycles_text(cycles), expected));
+    end
+  endtask
+
+  // Every ring sends its block on port 0, whose peer returns each credit
+  // `delay` cycles after the beat. The credit loop is measured inside
+  // blocks 1 to 6 of the 8, from beat 16 to beat 240 of each, away from the
+  // switch between blocks. The whole blocks are printed too: with a delay of
+  // one cycle the switch is not hidden by the loop and costs a few cycles.
+  task automatic send_rate(int delay);
+    age_config c;
+    real       cycles;
+    real       block_cycles;
+    longint    span;
+    restart_engine();
+    sync_link();
+    peer_credit_delay[0] = delay;
+    c = new();
+    c.blocks      = 1;
+    c.fwd_mask    = 8'h00;
+    c.period_log2 = 2'd0;
+    c.send_enable = 1'b1;
+    c.port_map    = 8'h00;
+    send_times[0].delete();
+    rate_watch = 1'b1;
+    begin_operation(c);
+    finish_operation();
+    rate_watch = 1'b0;
+    cycles       = 0.0;
+    block_cycles = 0.0;
+    if (send_times[0].size() == 8 * BLOCK_BEATS) begin
+      span = 0;
+      for (int b = 1; b < 7; b++) span += send_times[0][b * BLOCK_BEATS + 240] - send_times[0][b * BLOCK_BEATS + 16];
+      cycles       = real'(span) * 8 / (6 * 224);
+      block_cycles = group_cycles(send_times[0], BLOCK_BEATS, 7 * BLOCK_BEATS, BLOCK_BEATS);
+    end else begin
+      fail($sformatf("port_rate send d=%0d: %0d beats sent, expected %0d", delay, send_times[0].size(),
+                     8 * BLOCK_BEATS));
+    end
+    check_rate($sformatf("send d=%0d", delay), 8, cycles, 9 + delay, send_times[0].size());
+    $display("port_rate send d=%0d, whole blocks: %0d beats per %s cycles (%0.3f a cycle)", delay, BLOCK_BEATS,
+             cycles_text(block_cycles), (block_cycles > 0.0) ? BLOCK_BEATS / block_cycles : 0.0);
+    sync_link();
+    peer_credit_delay[0] = 0;
+  endtask
+
+  // Port 0's peer sends sixteen remote blocks on every credit. Blocks 2 to
+  // 13 are measured.
+  task automatic receive_rate();
+    age_config c;
+    real       cycles;
+    restart_engine();
+    c = new();
+    c.blocks       = 1;
+    c.fwd_mask     = 8'h00;
+    c.send_enable  = 1'b0;
+    c.remote_count = 16;
+    c.remote_gap   = 0;
+    peer_tx_interval = 0;
+    receive_times[0].delete();
+    rate_watch = 1'b1;
+    begin_operation(c);
+    finish_operation();
+    rate_watch = 1'b0;
+    peer_tx_interval = BLOCK_BEATS;
+    cycles = group_cycles(receive_times[0], 2 * BLOCK_BEATS, 14 * BLOCK_BEATS, SHARD_BEATS);
+    check_rate("receive", SHARD_BEATS, cycles, SHARD_BEATS + 1, receive_times[0].size());
+  endtask
+
+  task automatic test_port_rate();
+    for (int delay = 1; delay <= 7; delay++) send_rate(delay);
+    receive_rate();
+  endtask
+
+  // ==========================================================================
   // Four-state check
   // ==========================================================================
   task automatic test_xcheck();

@@ -26,7 +26,9 @@ LINK_PERIOD_NS = 0.9412
 # ----------------------------------------------------------------------------
 BENCH_RUNS = test=workload test=registers test=resets test=handshake \
              test=backpressure test=framing test=reserve \
-             test=random,seed=1 test=random,seed=2 test=random,seed=3
+             test=random,seed=1 test=random,seed=2 test=random,seed=3 \
+             test=port_drop test=short_down test=op_cut test=handshake_hold \
+             test=port_rate
 
 # Reset runs start from random values in every register of age_top, the
 # others from X
@@ -52,10 +54,13 @@ endef
 # Four-state simulator
 # ----------------------------------------------------------------------------
 POPPY        = poppy
-# AGE_SKID_MONITOR: the top bench prints its skid buffer peaks (the bench
-# that sign-off runs keeps to the ports and is built without it)
+# AGE_SKID_MONITOR: the top bench prints its skid buffer peaks.
+# AGE_CROSSING_MONITOR: the handshake_hold run delays the register request
+# fields into clk_link and checks that they and the read data hold across
+# the crossing. The bench that sign-off runs keeps to the ports and is
+# built without either.
 POPPY_FLAGS  = --timescale 1ns/1ps $(SIM_INCLUDES) --threads 1 --build-threads $(SIM_THREADS) \
-               --cache $(SIM_OUT)/poppy-cache -DAGE_SKID_MONITOR
+               --cache $(SIM_OUT)/poppy-cache -DAGE_SKID_MONITOR -DAGE_CROSSING_MONITOR
 POPPY_FILES  = $(SIM_RTL) $(SIM_CELLS) $(SIM_BENCH)
 
 .PHONY: bench bench-run bench-depth4 sim-xcheck bench-verilator

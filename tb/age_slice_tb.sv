@@ -43,6 +43,7 @@ module age_slice_tb;
   logic [5:0]   dq_inter_desc  = '0;
   logic         cfg_rx_enable  = 1'b0;
   logic         cfg_flush      = 1'b0;
+  logic [1:0]   cfg_drop       = '0;
   logic         scan_en        = 1'b0;
   logic [1:0]   scan_in        = '0;
 
@@ -100,6 +101,7 @@ module age_slice_tb;
     .sb_error       (sb_error),
     .cfg_rx_enable  (cfg_rx_enable),
     .cfg_flush      (cfg_flush),
+    .cfg_drop       (cfg_drop),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out)
@@ -1584,6 +1586,111 @@ module age_slice_tb;
     expect_free(8, 0, "forwards of the crossbar writes after the flush");
   endtask
 
+  // ==========================================================================
+  // Reserved segment drop
+  // ==========================================================================
+  // A one-cycle pulse on cfg_drop[p] forgets port p's reserved segment,
+  // whole or part written, and returns it with one pulse of xb_wr_free[p].
+  localparam int DROP_FREE_CYCLES = 16;
+
+  task automatic drop_reserved(bit port, string when);
+    expect_free(0, 0, {when, ", before the drop"});
+    cfg_drop = 2'b01 << port;
+    step();
+    cfg_drop = 2'b00;
+    step(DROP_FREE_CYCLES);
+    expect_free(port == 1'b0, port == 1'b1, when);
+    written[14 + port] = 1'b0;
+  endtask
+
+  // The shard that egress_segment names leaves, then its segment returns
+  task automatic await_forward(bit port, string when);
+    int waited;
+    waited = 0;
+    while ((egress_segment.size() != 0) && (waited < WAIT_LIMIT)) begin
+      step();
+      waited++;
+    end
+    if (egress_segment.size() != 0) fail($sformatf("%s: segment %0d never forwarded", when, 14 + port));
+    step(8);
+    written[14 + port] = 1'b0;
+    expect_free(port == 1'b0, port == 1'b1, {when, ", forward"});
+  endtask
+
+  // Each dropped shard must be forgotten and the next write of its port
+  // must start at beat 0, which the data of the next forward shows. The
+  // descriptor queue, the other port's segment, a shard held on egress and
+  // the phase-1 segments of a block must come through a drop untouched.
+  task automatic test_port_drop();
+    int           waited;
+    logic [255:0] held_data;
+
+    // part-written shard of port 0, its descriptor already queued
+    push_inter(1'b0, 0);
+    write_shard(1'b0, 70, -1, 0, 0, 14, 12);
+    drop_reserved(1'b0, "drop of 12 beats of port 0");
+    egress_segment.push_back(14);
+    write_shard(1'b0, 71);
+    await_forward(1'b0, "port 0 shard after the drop, descriptor queued before it");
+
+    // whole shard of port 1
+    write_shard(1'b1, 72);
+    drop_reserved(1'b1, "drop of a whole shard of port 1");
+    egress_segment.push_back(15);
+    write_shard(1'b1, 73);
+    push_inter(1'b1, 0);
+    await_forward(1'b1, "port 1 shard after the drop");
+
+    // port 1's whole shard stays while port 0's part is dropped
+    write_shard(1'b1, 74);
+    write_shard(1'b0, 75, -1, 0, 0, 14, 20);
+    drop_reserved(1'b0, "drop of 20 beats of port 0 beside a whole shard of port 1");
+    egress_segment.push_back(15);
+    push_inter(1'b1, 0);
+    await_forward(1'b1, "port 1 shard kept through the drop of port 0");
+    egress_segment.push_back(14);
+    write_shard(1'b0, 76);
+    push_inter(1'b0, 0);
+    await_forward(1'b0, "port 0 shard after the drop beside port 1");
+
+    // port 0's shard held at the egress pins while port 1's part is dropped
+    write_shard(1'b0, 77);
+    link_tx_ready = 1'b0;
+    egress_segment.push_back(14);
+    push_inter(1'b0, 0);
+    waited = 0;
+    while ((link_tx_valid !== 1'b1) && (waited < WAIT_LIMIT)) begin
+      step();
+      waited++;
+    end
+    held_data = link_tx_data;
+    write_shard(1'b1, 78, -1, 0, 0, 14, 8);
+    drop_reserved(1'b1, "drop of 8 beats of port 1 with a shard of port 0 held on egress");
+    if ((link_tx_valid !== 1'b1) || (link_tx_data !== held_data)) begin
+      fail("egress beat changed while tx_ready was 0 and port 1's segment was dropped");
+    end
+    link_tx_ready = 1'b1;
+    await_forward(1'b0, "port 0 shard held on egress through the drop of port 1");
+
+    // phase-1 segments of a block staged while a part of port 0 is dropped
+    cfg_rx_enable = 1'b1;
+    step(4);
+    fork
+      run_ingress_block(3, 0, 0, 1'b0);
+      begin
+        step(3 * SHARD_BEATS);
+        write_shard(1'b0, 79, -1, 0, 0, 14, 10);
+        drop_reserved(1'b0, "drop of 10 beats of port 0 during a phase-1 block");
+      end
+    join
+    egress_segment.push_back(14);
+    write_shard(1'b0, 80);
+    push_inter(1'b0, 0);
+    await_forward(1'b0, "port 0 shard after the drop during a phase-1 block");
+
+    if (forwards_seen != 6) fail($sformatf("%0d phase-2 forwards reported, expected 6", forwards_seen));
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     $display("test %s", test_name);
@@ -1596,6 +1703,7 @@ module age_slice_tb;
       "read_pause":     test_read_pause();
       "flush_pulse":    test_flush_pulse();
       "flush_priority": test_flush_priority();
+      "port_drop":      test_port_drop();
       "random":         test_random();
       "workload":       begin full_rate = 1'b1; test_random(); end
       default:          fail($sformatf("unknown test %s", test_name));

@@ -39,7 +39,7 @@ RANDOM_SEED       = 11
 # Directed bench of one slice
 SLICE_BENCH      = tb/age_slice_tb.sv
 SLICE_BENCH_RUNS = test=workload test=crossbar_write test=flush_free test=ingress_pairs test=read_pause \
-                   test=flush_pulse test=flush_priority test=random,seed=1 test=random,seed=2 \
+                   test=flush_pulse test=flush_priority test=port_drop test=random,seed=1 test=random,seed=2 \
                    test=random,seed=3 test=random,seed=4
 
 # A run passes when its last line is BENCH PASS and no line says BENCH FAIL.

@@ -990,6 +990,721 @@
   endtask
 
   // ==========================================================================
+  // Cases that start from a fresh engine
+  // ==========================================================================
+  localparam int PORT_WAIT_CYCLES = 4000;
+
+  // Both resets at their minimum lengths with the peers down, so that a
+  // case starts with nothing staged and every port stop cleared.
+  task automatic restart_engine();
+    sync_link();
+    egress_active = 1'b0;
+    sends_active  = 1'b0;
+    for (int j = 0; j < RINGS; j++) begin
+      ingress_mode[j]      = MODE_QUIET;
+      egress_hold_until[j] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      peer_tx_enable[p]         = 1'b0;
+      peer_loose_left[p]        = 0;
+      peer_loose_fault_cycle[p] = -1;
+      peer_credit_delay[p]      = 0;
+      so_peer_up[p]             = 1'b0;
+    end
+    wait_link(8);
+    fork
+      link_reset_pulse();
+      fab_reset_pulse();
+    join
+    wait_link_ready();
+    reset_streams();
+    sync_link();
+    for (int p = 0; p < PORTS; p++) so_peer_up[p] = 1'b1;
+    wait_link(64);
+  endtask
+
+  task automatic arm_ingress();
+    reg_write_ok(REG_CTRL, 32'h0);
+    reg_write_ok(REG_CTRL, CTRL_RX_ENABLE);
+  endtask
+
+  // The model of an operation is set up before its START, so that the
+  // peers can send its remote blocks while the engine is idle.
+  task automatic prepare_operation(age_config c);
+    operation_number++;
+    $display("[%0t] operation %0d prepared: %s", $time, operation_number, c.text());
+    reset_streams();
+    model.start(c, operation_number);
+    sync_link();
+    peer_tx_start = link_cycle;
+  endtask
+
+  task automatic launch_operation(age_config c);
+    program_operation(c);
+    egress_active = 1'b1;
+    sends_active  = 1'b1;
+    arm_ingress();
+    sync_link();
+    for (int j = 0; j < RINGS; j++) begin
+      ingress_limit[j] = model.ingress_total();
+      ingress_mode[j]  = MODE_OPERATION;
+    end
+    reg_write_ok(REG_CTRL, CTRL_RX_ENABLE | CTRL_START);
+    $display("[%0t] operation %0d started", $time, operation_number);
+  endtask
+
+  task automatic wait_remote_sent(int port, int blocks, string what);
+    longint deadline;
+    deadline = link_cycle + PORT_WAIT_CYCLES;
+    while ((peer_tx_position[port] < blocks) && (link_cycle < deadline)) wait_link(4);
+    if (peer_tx_position[port] < blocks) begin
+      fail($sformatf("%s: port %0d took %0d beats of remote block %0d, the rest waited for credits", what, port,
+                     peer_tx_beat[port], peer_tx_position[port]));
+    end
+  endtask
+
+  // A block outside any operation: `every` 2 sends on every second cycle,
+  // and `early` puts a last on that beat of the block
+  task automatic send_loose(int port, int block, int beats, int every, int early);
+    sync_link();
+    peer_loose_block[port]       = block;
+    peer_loose_beat[port]        = 0;
+    peer_loose_sent[port]        = 0;
+    peer_loose_every[port]       = every;
+    peer_loose_early[port]       = early;
+    peer_loose_fault_cycle[port] = -1;
+    late_credits[port]           = 0;
+    peer_loose_left[port]        = beats;
+  endtask
+
+  task automatic wait_loose(int port, int beats, string what);
+    longint deadline;
+    deadline = link_cycle + PORT_WAIT_CYCLES;
+    while ((peer_loose_sent[port] < beats) && (link_cycle < deadline)) wait_link(1);
+    if (peer_loose_sent[port] < beats) begin
+      fail($sformatf("%s: port %0d took %0d of %0d beats, the rest waited for credits", what, port,
+                     peer_loose_sent[port], beats));
+    end
+  endtask
+
+  // The peer gives up its block and goes down for exactly `cycles` rising
+  // clk_link edges. The fall ends any stop of the port.
+  task automatic peer_down(int port, int cycles);
+    sync_link();
+    peer_loose_left[port]        = 0;
+    peer_loose_fault_cycle[port] = -1;
+    peer_tx_enable[port]         = 1'b0;
+    so_peer_up[port]             = 1'b0;
+    wait_link(cycles);
+    so_peer_up[port] = 1'b1;
+    $display("[%0t] so%0d_peer_up low for %0d cycles", $time, port, cycles);
+  endtask
+
+  task automatic expect_fresh_credits(int port, string what);
+    wait_link(48);
+    if (peer_tx_credit[port] != RECEIVE_BUFFER_BEATS) begin
+      fail($sformatf("%s: port %0d granted %0d credits once its peer was up again, expected %0d", what, port,
+                     peer_tx_credit[port], RECEIVE_BUFFER_BEATS));
+    end
+  endtask
+
+  // ==========================================================================
+  // Scale-out port events while no operation runs
+  // ==========================================================================
+  localparam int EVENT_DOWN    = 0;
+  localparam int EVENT_FRAMING = 1;
+  localparam int DOWN_CYCLES   = 20;
+
+  // Port 0's peer starts a block at half rate. Either its peer_up falls for
+  // 20 cycles after 40 beats, while shard 1 is being written into slice 1,
+  // or the first shard carries a last on beat `early`. After the error the
+  // peer goes on sending while it holds credits.
+  task automatic port_event(int kind, int early, string what);
+    if (kind == EVENT_DOWN) begin
+      send_loose(0, 1, BLOCK_BEATS, 2, -1);
+      wait_loose(0, 40, what);
+      peer_down(0, DOWN_CYCLES);
+    end else begin
+      send_loose(0, 1, BLOCK_BEATS, 2, early);
+      wait_loose(0, early + 1, what);
+      wait_link(200);
+      sync_link();
+      peer_loose_left[0] = 0;
+      $display("[%0t] port 0 peer sent %0d beats after its early last", $time, peer_loose_sent[0] - early - 1);
+    end
+  endtask
+
+  // Port 1 delivers a whole remote block while idle, then port 0 has its
+  // event. The next operation must forward port 1's shards, port 1 must take
+  // another block, and port 0 must come back through its peer_up with a new
+  // block that a later operation forwards.
+  task automatic drop_idle_case(int kind, int early);
+    age_config first;
+    age_config second;
+    string     what;
+    if (kind == EVENT_DOWN) what = "port_drop a: port 0 peer_up low while idle";
+    else what = $sformatf("port_drop a2: last on beat %0d of port 0 while idle", early);
+    $display("[%0t] %s", $time, what);
+    restart_engine();
+    arm_ingress();
+
+    // port 1's block lands in every slice
+    first = small_config(1, 1, 2, 1'b1, 1'b0);
+    first.port_map = 8'hFF;
+    prepare_operation(first);
+    peer_tx_enable[1] = 1'b1;
+    wait_remote_sent(1, 1, {what, ", port 1 before the event"});
+    wait_link(64);
+
+    port_event(kind, early, what);
+    if (kind == EVENT_FRAMING) begin
+      expect_status(32'h1 << 16, 32'h0003_FF07, {what, ", error recorded and nothing aborted"});
+    end
+
+    // the operation forwards port 1's shards
+    launch_operation(first);
+    finish_operation();
+
+    // port 1 takes another block
+    send_loose(1, 2, BLOCK_BEATS, 1, -1);
+    wait_loose(1, BLOCK_BEATS, {what, ", port 1 after the operation"});
+    wait_link(64);
+    if (peer_tx_credit[1] != RECEIVE_BUFFER_BEATS) begin
+      fail($sformatf("%s: port 1 holds %0d credits after its second block, expected %0d", what,
+                     peer_tx_credit[1], RECEIVE_BUFFER_BEATS));
+    end
+
+    if (kind == EVENT_FRAMING) begin
+      if (late_credits[0] != 0) begin
+        fail($sformatf("%s: port 0 granted %0d credits after its framing error, before its peer_up fell", what,
+                       late_credits[0]));
+      end
+    end
+
+    // port 0 after a fall and rise of its peer_up
+    second = small_config(1, 1, 2, 1'b0, 1'b0);
+    second.port_map = 8'hFF;
+    prepare_operation(second);
+    peer_down(0, DOWN_CYCLES);
+    expect_fresh_credits(0, what);
+    sync_link();
+    peer_tx_enable[0] = 1'b1;
+    wait_remote_sent(0, 1, {what, ", port 0 after its peer_up returned"});
+    wait_link(64);
+    launch_operation(second);
+    finish_operation();
+  endtask
+
+  // Port 0 delivers shards 0 to 3 of a block, whole, then its peer_up
+  // falls. The next block's eight shards must be the ones forwarded.
+  task automatic drop_whole_shards_case();
+    age_config c;
+    string     what;
+    longint    deadline;
+    what = "port_drop a3: port 0 peer_up low after four whole shards";
+    $display("[%0t] %s", $time, what);
+    restart_engine();
+    arm_ingress();
+    c = small_config(1, 1, 2, 1'b0, 1'b0);
+    c.port_map = 8'hFF;
+    prepare_operation(c);
+
+    send_loose(0, 3, 4 * SHARD_BEATS, 1, -1);
+    wait_loose(0, 4 * SHARD_BEATS, what);
+    deadline = link_cycle + 400;
+    while ((peer_tx_credit[0] != RECEIVE_BUFFER_BEATS) && (link_cycle < deadline)) wait_link(1);
+    if (peer_tx_credit[0] != RECEIVE_BUFFER_BEATS) begin
+      fail($sformatf("%s: port 0 holds %0d credits after four shards, expected %0d", what, peer_tx_credit[0],
+                     RECEIVE_BUFFER_BEATS));
+    end
+    wait_link(32);
+
+    peer_down(0, DOWN_CYCLES);
+    expect_fresh_credits(0, what);
+    sync_link();
+    peer_tx_enable[0] = 1'b1;
+    wait_remote_sent(0, 1, {what, ", the new block"});
+    wait_link(64);
+    launch_operation(c);
+    finish_operation();
+  endtask
+
+  // An operation leaves link 3's eight shards waiting on a held tx_ready
+  // after DONE. Port 0's event must not touch them.
+  task automatic drop_egress_case(int kind, int early);
+    age_config   c;
+    string       what;
+    logic [31:0] status;
+    longint      deadline;
+    if (kind == EVENT_DOWN) what = "port_drop b: port 0 peer_up low with link 3 held";
+    else what = $sformatf("port_drop b: last on beat %0d of port 0 with link 3 held", early);
+    $display("[%0t] %s", $time, what);
+    restart_engine();
+    arm_ingress();
+    c = small_config(1, 0, 0);
+    c.send_enable = 1'b0;
+    prepare_operation(c);
+    sync_link();
+    egress_hold_until[3] = link_cycle + 1000000;
+    launch_operation(c);
+
+    wait_status(STATUS_DONE | STATUS_ABORTED, 20000, status);
+    if ((status & 32'h0003_FF07) !== STATUS_DONE) begin
+      fail($sformatf("%s: STATUS 0x%08h with link 3 held, expected DONE alone%s", what, status, progress_text()));
+    end
+
+    port_event(kind, early, what);
+    wait_link(100);
+
+    sync_link();
+    egress_hold_until[3] = 0;
+    deadline = link_cycle + 4000;
+    progress_cycle = link_cycle;
+    while (!egress_complete() && (link_cycle < deadline) && !stalled()) wait_link(16);
+    if (!egress_complete()) begin
+      fail($sformatf("%s: link 3 forwarded %0d of %0d shards and %0d beats of the next once tx_ready returned%s",
+                     what, egress_shard[3], model.egress[3].size(), egress_beat[3], progress_text()));
+    end
+    reg_check(REG_RELEASED, 32'(model.released_total()), {what, ", RELEASED"});
+    wait_link(32);
+    sync_link();
+    egress_active = 1'b0;
+    sends_active  = 1'b0;
+  endtask
+
+  task automatic test_port_drop();
+    drop_idle_case(EVENT_DOWN, -1);
+    drop_idle_case(EVENT_FRAMING, 13);
+    drop_whole_shards_case();
+    drop_egress_case(EVENT_DOWN, -1);
+    drop_egress_case(EVENT_FRAMING, 5);
+  endtask
+
+  // ==========================================================================
+  // Short peer_up low during an operation
+  // ==========================================================================
+  // GAP 20 with one block keeps the operation running until the abort. A
+  // low of 4 cycles is a whole down event at the peer_up input, and the
+  // fall that aborts ends the port's stop, so the port must grant its whole
+  // buffer once peer_up is back and write every beat that it takes.
+  task automatic short_down_case(int low);
+    age_config running;
+    age_config next;
+    string     what;
+    longint    deadline;
+    what = $sformatf("short_down: so0_peer_up low for %0d cycles", low);
+    $display("[%0t] %s", $time, what);
+    restart_engine();
+
+    running = new();
+    running.blocks       = 1;
+    running.fwd_mask     = 8'hFF;
+    running.remote_count = 1;
+    running.remote_gap   = 20;
+    prepare_operation(running);
+    launch_operation(running);
+    sync_link();
+    peer_tx_start     = link_cycle;
+    peer_tx_enable[0] = 1'b1;
+    deadline = link_cycle + PORT_WAIT_CYCLES;
+    while (((peer_tx_beat[0] < 40) || (ingress_index[0] < 3 * SHARD_BEATS)) && (link_cycle < deadline)) wait_link(1);
+    if (peer_tx_beat[0] < 40) fail($sformatf("%s: port 0 took %0d beats before the event", what, peer_tx_beat[0]));
+
+    peer_down(0, low);
+    expect_abort(32'h0, 1'b0, what);
+    quiesce_after_abort(4000, 1'b0);
+    if (peer_tx_credit[0] != RECEIVE_BUFFER_BEATS) begin
+      fail($sformatf("%s: port 0 granted %0d credits once peer_up was back, expected %0d", what,
+                     peer_tx_credit[0], RECEIVE_BUFFER_BEATS));
+    end
+
+    // a new block on those credits, forwarded by the next operation
+    next = small_config(1, 1, 2, 1'b0, 1'b0);
+    next.send_enable = 1'b0;
+    prepare_operation(next);
+    peer_tx_enable[0] = 1'b1;
+    wait_remote_sent(0, 1, {what, ", the new block"});
+    wait_link(64);
+    launch_operation(next);
+    finish_operation();
+  endtask
+
+  task automatic test_short_down();
+    for (int low = 4; low <= 14; low++) short_down_case(low);
+  endtask
+
+  // ==========================================================================
+  // OP_CUT cleared during and after a link reset
+  // ==========================================================================
+  task automatic expect_fab_status(logic [31:0] expected, string what);
+    logic [31:0] data;
+    int          response;
+    reg_read(REG_FAB_STATUS, data, response);
+    if ((response != RESP_OKAY) || (data !== expected)) begin
+      fail($sformatf("%s: FAB_STATUS %s 0x%08h, expected OKAY 0x%08h", what, response_text(response), data, expected));
+    end
+  endtask
+
+  // FAB_STATUS is read until LINK_READY returns and for a while after it.
+  // OP_CUT, once cleared, must not come back from the same reset.
+  task automatic poll_until_ready(string what);
+    logic [31:0] data;
+    int          response;
+    int          after;
+    bit          wrong;
+    after = -1;
+    wrong = 1'b0;
+    for (int i = 0; (i < 200) && (after < 12) && !wrong; i++) begin
+      reg_read(REG_FAB_STATUS, data, response);
+      if ((response != RESP_OKAY) || (data[1] !== 1'b0) || (data[31:2] !== '0)) begin
+        fail($sformatf("%s: FAB_STATUS %s 0x%08h, expected OKAY 0x00000000 or 0x00000001", what,
+                       response_text(response), data));
+        wrong = 1'b1;
+      end else if (data[0] === 1'b1) begin
+        after++;
+      end else if (after >= 0) begin
+        fail($sformatf("%s: LINK_READY fell again", what));
+        wrong = 1'b1;
+      end
+    end
+    if (!wrong && (after < 12)) fail($sformatf("%s: LINK_READY did not return", what));
+  endtask
+
+  task automatic op_cut_case(bit at_release);
+    age_config   c;
+    string       what;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    int          response;
+    if (at_release) what = "op_cut: OP_CUT written 1 between the link reset's release and LINK_READY";
+    else what = "op_cut: OP_CUT written 1 during the link reset";
+    $display("[%0t] %s", $time, what);
+    restart_engine();
+    c = small_config(2, 0, 0);
+    c.send_enable = 1'b0;
+    begin_operation(c, 1'b1, 1'b0);
+    expect_status(STATUS_BUSY, 32'h0003_FF07, {what, ", before the reset"});
+    sync_link();
+    egress_active = 1'b0;
+    sends_active  = 1'b0;
+
+    if (!at_release) begin
+      rst_link_n = 1'b0;
+      wait_link(20);
+      expect_fab_status(FAB_OP_CUT, {what, ", 20 cycles into the reset"});
+      reg_write(REG_FAB_STATUS, FAB_OP_CUT, response);
+      if (response != RESP_OKAY) fail($sformatf("%s: write of FAB_STATUS: %s", what, response_text(response)));
+      expect_fab_status(32'h0, {what, ", after the write"});
+      for (int i = 0; i < 8; i++) expect_fab_status(32'h0, {what, ", later in the reset"});
+      rst_link_n = 1'b1;
+    end else begin
+      link_reset_pulse();
+
+      // read, write and read back to back: the first read shows that the
+      // write came before LINK_READY
+      ahb_requests.delete();
+      ahb_requests.push_back(request_of(1'b0, REG_FAB_STATUS, 32'h0));
+      ahb_requests.push_back(request_of(1'b1, REG_FAB_STATUS, FAB_OP_CUT));
+      ahb_requests.push_back(request_of(1'b0, REG_FAB_STATUS, 32'h0));
+      ahb_run();
+      status_before = ahb_result_data[0];
+      status_after  = ahb_result_data[2];
+      if ((ahb_result_resp[0] != RESP_OKAY) || (status_before !== FAB_OP_CUT)) begin
+        fail($sformatf("%s: FAB_STATUS %s 0x%08h before the write, expected OKAY 0x%08h", what,
+                       response_text(ahb_result_resp[0]), status_before, FAB_OP_CUT));
+      end
+      if (ahb_result_resp[1] != RESP_OKAY) begin
+        fail($sformatf("%s: write of FAB_STATUS: %s", what, response_text(ahb_result_resp[1])));
+      end
+      if ((ahb_result_resp[2] != RESP_OKAY) || (status_after[31:1] !== '0)) begin
+        fail($sformatf("%s: FAB_STATUS %s 0x%08h after the write, expected OKAY 0x00000000 or 0x00000001", what,
+                       response_text(ahb_result_resp[2]), status_after));
+      end
+    end
+    poll_until_ready({what, ", after the reset"});
+  endtask
+
+  task automatic test_op_cut();
+    op_cut_case(1'b0);
+    op_cut_case(1'b1);
+  endtask
+
+  // ==========================================================================
+  // Register handshake under a reset of its holding domain
+  // ==========================================================================
+  localparam int HOLD_READ_STEPS = 40;
+  localparam int HOLD_PHASES     = 200;
+
+  // REMOTE is read with the link reset falling 10 to 12 ns after the
+  // clk_fab edge that starts the read's address phase, in 50 ps steps.
+  task automatic hold_read_sweep();
+    logic [31:0] data;
+    int          response;
+    int          errors;
+    int          kept;
+    real         offset;
+    errors = 0;
+    kept   = 0;
+    for (int step = 0; step <= HOLD_READ_STEPS; step++) begin
+      offset = 10.0 + 0.05 * step;
+      wait_link_ready();
+      reg_write_ok(REG_REMOTE, 32'h0000_5A5A);
+      response = RESP_CUT;
+      fork
+        reg_read(REG_REMOTE, data, response);
+        begin
+          wait (ahb_active === 1'b1);
+          #(offset);
+          link_reset_pulse();
+        end
+      join
+      if (response == RESP_ERROR) begin
+        errors++;
+      end else if ((response == RESP_OKAY) && (data === 32'h0000_5A5A)) begin
+        kept++;
+      end else begin
+        fail($sformatf("handshake_hold: REMOTE read with rst_link_n falling %0.2f ns after its address phase: %s 0x%08h, expected ERROR or OKAY 0x00005a5a",
+                       offset, response_text(response), data));
+      end
+    end
+    $display("handshake_hold: REMOTE reads cut by the link reset: %0d ERROR, %0d OKAY with the value written",
+             errors, kept);
+  endtask
+
+  task automatic hold_write_baseline();
+    wait_link_ready();
+    reg_write_ok(REG_CTRL, CTRL_RX_ENABLE);
+    reg_write_ok(REG_FWD_MASK, 32'h0000_005A);
+    reg_write_ok(REG_SEND, 32'h0000_2311);
+    reg_write_ok(REG_REMOTE, 32'h0103_0407);
+    reg_write_ok(REG_BLOCKS, 32'h0000_0011);
+  endtask
+
+  // BLOCKS = 0x0041 is written with ahb_hresetn asserted on the clk_fab edge
+  // at which the request toggle flips, the third after the job is taken.
+  // clk_link is moved before each write so that its last rising edge before
+  // that clk_fab edge falls at each of HOLD_PHASES points of its period.
+  task automatic hold_write_sweep();
+    logic [31:0] data;
+    int          response;
+    int          written;
+    int          kept;
+    real         period;
+    real         phase;
+    real         shift;
+    real         flip;
+    real         seen;
+    int          bad;
+    int          faults_before;
+    written = 0;
+    kept    = 0;
+    bad     = 0;
+    faults_before = crossing_faults;
+    hold_write_baseline();
+
+    // the period as simulated, whose half periods are rounded to 1 ps
+    @(posedge clk_link);
+    period = $realtime;
+    @(posedge clk_link);
+    period = $realtime - period;
+    skew_request_fields(1'b1);
+    for (int step = 0; step < HOLD_PHASES; step++) begin
+      phase = period * step / HOLD_PHASES;
+      @(posedge clk_fab);
+      shift = ($realtime - link_rise_ns) + 6.0 - phase;
+      shift = shift - period * $floor(shift / period);
+      link_delay_ns = shift;
+      response = RESP_CUT;
+      fork
+        reg_write(REG_BLOCKS, 32'h0000_0041, response);
+        begin
+          wait (ahb_active === 1'b1);
+          @(negedge clk_fab);
+          @(negedge clk_fab);
+          fab_reset_length  = FAB_RESET_FAB_CYCLES;
+          fab_reset_request = 1'b1;
+          @(posedge clk_fab);
+          flip = $realtime;
+          seen = flip - link_rise_ns;
+          seen = seen - period * $floor((seen - phase) / period + 0.5);
+          #0.02;
+          if ((seen < phase - 0.002) || (seen > phase + 0.002)) begin
+            fail($sformatf("handshake_hold: clk_link rose %0.3f ns before the reset's edge, the sweep wanted %0.3f",
+                           seen, phase));
+          end
+          if (CROSSING_MONITOR && ((request_time < flip - 0.001) || (request_time > flip + 0.001))) begin
+            fail($sformatf("handshake_hold: the request toggle did not flip on the edge that asserts ahb_hresetn (phase %0.3f ns)",
+                           phase));
+          end
+        end
+      join
+
+      wait_link_ready();
+      reg_read_ok(REG_BLOCKS, data);
+      if (data === 32'h0000_0041) begin
+        written++;
+        reg_write_ok(REG_BLOCKS, 32'h0000_0011);
+      end else if (data === 32'h0000_0011) begin
+        kept++;
+      end else begin
+        fail($sformatf("handshake_hold: BLOCKS 0x%08h after a write cut at link phase %0.3f ns, expected 0x00000041 or 0x00000011",
+                       data, phase));
+        bad++;
+      end
+      reg_read_ok(REG_CTRL, data);
+      if (data !== CTRL_RX_ENABLE) begin
+        fail($sformatf("handshake_hold: CTRL 0x%08h after a BLOCKS write cut at link phase %0.3f ns", data, phase));
+        bad++;
+      end
+      reg_read_ok(REG_STATUS, data);
+      if ((data & 32'h0003_FF07) !== 32'h0) begin
+        fail($sformatf("handshake_hold: STATUS 0x%08h after a BLOCKS write cut at link phase %0.3f ns, START pulsed",
+                       data, phase));
+        bad++;
+      end
+
+      // a stray write or START leaves state behind, so the rest of the
+      // sweep starts from a link reset
+      if (bad > 0) begin
+        $display("handshake_hold: write sweep stopped at link phase %0.3f ns", phase);
+        link_reset_pulse();
+        hold_write_baseline();
+        break;
+      end
+    end
+    skew_request_fields(1'b0);
+
+    // the other registers, and no late repeat of the write
+    wait_fab(20);
+    reg_check(REG_BLOCKS, 32'h0000_0011, "handshake_hold: BLOCKS after the sweep");
+    reg_check(REG_FWD_MASK, 32'h0000_005A, "handshake_hold: FWD_MASK after the sweep");
+    reg_check(REG_SEND, 32'h0000_2311, "handshake_hold: SEND after the sweep");
+    reg_check(REG_REMOTE, 32'h0103_0407, "handshake_hold: REMOTE after the sweep");
+    $display("handshake_hold: BLOCKS written in %0d and kept in %0d of %0d link phases at the reset's edge",
+             written, kept, HOLD_PHASES);
+    if (CROSSING_MONITOR) begin
+      $display("handshake_hold: %0d changes of held fields in the write sweep", crossing_faults - faults_before);
+    end
+  endtask
+
+  task automatic test_handshake_hold();
+    restart_engine();
+    crossing_watch = 1'b1;
+    hold_read_sweep();
+    hold_write_sweep();
+    crossing_watch = 1'b0;
+    if (CROSSING_MONITOR) begin
+      $display("handshake_hold: %0d requests watched across the crossing, %0d changes of held fields",
+               requests_seen, crossing_faults);
+      if (crossing_faults > 0) fail($sformatf("handshake_hold: %0d changes of held fields across the crossing", crossing_faults));
+      if (requests_seen == 0) fail("handshake_hold: the crossing monitor saw no request");
+    end else begin
+      $display("handshake_hold: crossing monitor not built, ports checked alone");
+    end
+  endtask
+
+  // ==========================================================================
+  // Scale-out port rates
+  // ==========================================================================
+  // Average cycles that `group` beats took from beat `first` to beat `last`
+  function automatic real group_cycles(longint times[$], int first, int last, int group);
+    real cycles;
+    cycles = 0.0;
+    if (last < times.size()) cycles = real'(times[last] - times[first]) * group / (last - first);
+    return cycles;
+  endfunction
+
+  function automatic string cycles_text(real cycles);
+    string text;
+    if (cycles == $floor(cycles)) text = $sformatf("%0d", int'(cycles));
+    else text = $sformatf("%0.2f", cycles);
+    return text;
+  endfunction
+
+  task automatic check_rate(string what, int group, real cycles, int expected, int beats);
+    real rate;
+    rate = (cycles > 0.0) ? group / cycles : 0.0;
+    $display("port_rate %s: %0d beats per %s cycles (%0.3f a cycle); requirement 1 beat a cycle: %s", what, group,
+             cycles_text(cycles), rate, (rate >= 1.0) ? "met" : "not met");
+    if (beats == 0) begin
+      fail($sformatf("port_rate %s: no beats measured", what));
+    end else if ((cycles < expected - 0.001) || (cycles > expected + 0.001)) begin
+      fail($sformatf("port_rate %s: %0d beats per %s cycles, the derivation gives %0d", what, group,
+                     cycles_text(cycles), expected));
+    end
+  endtask
+
+  // Every ring sends its block on port 0, whose peer returns each credit
+  // `delay` cycles after the beat. The credit loop is measured inside
+  // blocks 1 to 6 of the 8, from beat 16 to beat 240 of each, away from the
+  // switch between blocks. The whole blocks are printed too: with a delay of
+  // one cycle the switch is not hidden by the loop and costs a few cycles.
+  task automatic send_rate(int delay);
+    age_config c;
+    real       cycles;
+    real       block_cycles;
+    longint    span;
+    restart_engine();
+    sync_link();
+    peer_credit_delay[0] = delay;
+    c = new();
+    c.blocks      = 1;
+    c.fwd_mask    = 8'h00;
+    c.period_log2 = 2'd0;
+    c.send_enable = 1'b1;
+    c.port_map    = 8'h00;
+    send_times[0].delete();
+    rate_watch = 1'b1;
+    begin_operation(c);
+    finish_operation();
+    rate_watch = 1'b0;
+    cycles       = 0.0;
+    block_cycles = 0.0;
+    if (send_times[0].size() == 8 * BLOCK_BEATS) begin
+      span = 0;
+      for (int b = 1; b < 7; b++) span += send_times[0][b * BLOCK_BEATS + 240] - send_times[0][b * BLOCK_BEATS + 16];
+      cycles       = real'(span) * 8 / (6 * 224);
+      block_cycles = group_cycles(send_times[0], BLOCK_BEATS, 7 * BLOCK_BEATS, BLOCK_BEATS);
+    end else begin
+      fail($sformatf("port_rate send d=%0d: %0d beats sent, expected %0d", delay, send_times[0].size(),
+                     8 * BLOCK_BEATS));
+    end
+    check_rate($sformatf("send d=%0d", delay), 8, cycles, 9 + delay, send_times[0].size());
+    $display("port_rate send d=%0d, whole blocks: %0d beats per %s cycles (%0.3f a cycle)", delay, BLOCK_BEATS,
+             cycles_text(block_cycles), (block_cycles > 0.0) ? BLOCK_BEATS / block_cycles : 0.0);
+    sync_link();
+    peer_credit_delay[0] = 0;
+  endtask
+
+  // Port 0's peer sends sixteen remote blocks on every credit. Blocks 2 to
+  // 13 are measured.
+  task automatic receive_rate();
+    age_config c;
+    real       cycles;
+    restart_engine();
+    c = new();
+    c.blocks       = 1;
+    c.fwd_mask     = 8'h00;
+    c.send_enable  = 1'b0;
+    c.remote_count = 16;
+    c.remote_gap   = 0;
+    peer_tx_interval = 0;
+    receive_times[0].delete();
+    rate_watch = 1'b1;
+    begin_operation(c);
+    finish_operation();
+    rate_watch = 1'b0;
+    peer_tx_interval = BLOCK_BEATS;
+    cycles = group_cycles(receive_times[0], 2 * BLOCK_BEATS, 14 * BLOCK_BEATS, SHARD_BEATS);
+    check_rate("receive", SHARD_BEATS, cycles, SHARD_BEATS + 1, receive_times[0].size());
+  endtask
+
+  task automatic test_port_rate();
+    for (int delay = 1; delay <= 7; delay++) send_rate(delay);
+    receive_rate();
+  endtask
+
+  // ==========================================================================
   // Four-state check
   // ==========================================================================
   task automatic test_xcheck();

@@ -65,7 +65,9 @@
       "+test=reserve",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=port_drop+short_down",
+      "+test=op_cut+handshake_hold"
     ],
     "instance": "dut.u_slice0",
     "timescale": "1ns/1ps"

@@ -1040,6 +1040,18 @@ engine would, only for space that it holds. The runs are the following.
 - Scale-out. Two ports with unequal delays into one slice, ``peer_up``
   falling mid-shard with the receive buffer full, and a beat without a
   credit.
+- Scale-out port events while idle. A ``peer_up`` fall and a framing error
+  on one port while the other port's block waits in the slices, after part
+  of a block, and after DONE with link egress held, where only the port's
+  own partial block may be lost (``port_drop``). ``peer_up`` low for 4 to
+  14 cycles during an operation, after which the port must grant 8 credits
+  and take a new block (``short_down``).
+- Status and handshake under reset. OP_CUT written 1 during a link reset
+  and before LINK_READY (``op_cut``), a read cut by a link reset swept over
+  2 ns, and a write cut by the fabric reset at 200 clock phases with wire
+  delay on the request's fields (``handshake_hold``).
+- Port rate. The send and receive rates of a scale-out port, measured
+  against section 2.4 (``port_rate``).
 - The models' counterexamples, each as a directed test (section 11.2).
 
 11.2 Models

@@ -2,7 +2,7 @@
 # age_slice_func_fast.sdc : link slice, functional mode, at FF
 # ============================================================================
 # Written by make handoff (mk/handoff.mk) from sdc/age_slice_func.sdc for the
-# layout of run 024. Do not edit.
+# layout of run 027. Do not edit.
 #
 # The project's budgets count from the mean clock arrival at the block's
 # registers. Here each is given against the clock at its port: an input
@@ -12,7 +12,7 @@
 # extracted wires.
 #
 #   clock      reference register                                             early ps   late ps
-#   clk_link   u_egress.u_buffer.u_even_lane.entry[2].value[168]$_DFF_P_/CLK     152.6     176.6
+#   clk_link   u_egress.u_buffer.u_even_lane.entry[2].value[211]$_DFF_P_/CLK     165.4     191.7
 
 # Times in ps, capacitance in fF.
 
@@ -86,10 +86,10 @@ set_load 4.0 [all_outputs]
 # 334.8 ps late and 290.5 ps early at SS (flat timing on runs 021 and 023),
 # and the slice alone sees neither. 415 ps lies outside the slice each way.
 # The top holds 0 ps for hold.
-set_input_delay -clock clk_link -max 591.6 $link_in
-set_input_delay -clock clk_link -min 152.6 $link_in
-set_output_delay -clock clk_link -max 238.4 $link_out
-set_output_delay -clock clk_link -min -152.6 $link_out
+set_input_delay -clock clk_link -max 606.7 $link_in
+set_input_delay -clock clk_link -min 165.4 $link_in
+set_output_delay -clock clk_link -max 223.3 $link_out
+set_output_delay -clock clk_link -min -165.4 $link_out
 
 # ----------------------------------------------------------------------------
 # Crossbar, descriptor queues, scoreboard, configuration, reset and scan (spine edge)
@@ -99,11 +99,11 @@ set_output_delay -clock clk_link -min -152.6 $link_out
 # of up to 110 um across the spine (50 ps) and 30 ps of skew between the
 # two trees, which is the port skew that sign-off allows, 130 ps in all.
 # For hold, a fast launch (20 ps) less that skew leaves -10 ps.
-set_input_delay -clock clk_link -max 306.6 $spine_in
-set_input_delay -clock clk_link -min 142.6 $spine_in
+set_input_delay -clock clk_link -max 321.7 $spine_in
+set_input_delay -clock clk_link -min 155.4 $spine_in
 
 # Outputs: the same wire and skew, and the spine register's setup (25 ps),
 # 105 ps, rounded up to the inputs' 130 ps. For hold, that register's hold
 # time (10 ps) and the skew must be covered inside the slice, -40 ps.
-set_output_delay -clock clk_link -max -46.6 $spine_out
-set_output_delay -clock clk_link -min -192.6 $spine_out
+set_output_delay -clock clk_link -max -61.7 $spine_out
+set_output_delay -clock clk_link -min -205.4 $spine_out

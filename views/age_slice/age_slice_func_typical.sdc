@@ -2,7 +2,7 @@
 # age_slice_func_typical.sdc : link slice, functional mode, at TT
 # ============================================================================
 # Written by make handoff (mk/handoff.mk) from sdc/age_slice_func.sdc for the
-# layout of run 024. Do not edit.
+# layout of run 027. Do not edit.
 #
 # The project's budgets count from the mean clock arrival at the block's
 # registers. Here each is given against the clock at its port: an input
@@ -12,7 +12,7 @@
 # extracted wires.
 #
 #   clock      reference register                                            early ps   late ps
-#   clk_link   u_staging_bank.u_remote_skid.entry[0].value[183]$_DFF_P_/CLK     196.9     228.9
+#   clk_link   u_staging_bank.u_remote_skid.entry[3].value[268]$_DFF_P_/CLK     214.9     249.6
 
 # Times in ps, capacitance in fF.
 
@@ -86,10 +86,10 @@ set_load 4.0 [all_outputs]
 # 334.8 ps late and 290.5 ps early at SS (flat timing on runs 021 and 023),
 # and the slice alone sees neither. 415 ps lies outside the slice each way.
 # The top holds 0 ps for hold.
-set_input_delay -clock clk_link -max 643.9 $link_in
-set_input_delay -clock clk_link -min 196.9 $link_in
-set_output_delay -clock clk_link -max 186.1 $link_out
-set_output_delay -clock clk_link -min -196.9 $link_out
+set_input_delay -clock clk_link -max 664.6 $link_in
+set_input_delay -clock clk_link -min 214.9 $link_in
+set_output_delay -clock clk_link -max 165.4 $link_out
+set_output_delay -clock clk_link -min -214.9 $link_out
 
 # ----------------------------------------------------------------------------
 # Crossbar, descriptor queues, scoreboard, configuration, reset and scan (spine edge)
@@ -99,11 +99,11 @@ set_output_delay -clock clk_link -min -196.9 $link_out
 # of up to 110 um across the spine (50 ps) and 30 ps of skew between the
 # two trees, which is the port skew that sign-off allows, 130 ps in all.
 # For hold, a fast launch (20 ps) less that skew leaves -10 ps.
-set_input_delay -clock clk_link -max 358.9 $spine_in
-set_input_delay -clock clk_link -min 186.9 $spine_in
+set_input_delay -clock clk_link -max 379.6 $spine_in
+set_input_delay -clock clk_link -min 204.9 $spine_in
 
 # Outputs: the same wire and skew, and the spine register's setup (25 ps),
 # 105 ps, rounded up to the inputs' 130 ps. For hold, that register's hold
 # time (10 ps) and the skew must be covered inside the slice, -40 ps.
-set_output_delay -clock clk_link -max -98.9 $spine_out
-set_output_delay -clock clk_link -min -236.9 $spine_out
+set_output_delay -clock clk_link -max -119.6 $spine_out
+set_output_delay -clock clk_link -min -254.9 $spine_out

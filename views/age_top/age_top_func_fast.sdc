@@ -2,7 +2,7 @@
 # age_top_func_fast.sdc : top level, functional mode, at FF
 # ============================================================================
 # Written by make handoff (mk/handoff.mk) from sdc/age_top_func.sdc for the
-# layout of run 026. Do not edit.
+# layout of run 028. Do not edit.
 #
 # The project's budgets count from the mean clock arrival at the block's
 # registers. Here each is given against the clock at its port: an input
@@ -11,10 +11,10 @@
 # -min. The arrivals were read at FF on the routed layout with its
 # extracted wires.
 #
-#   clock      reference register                                early ps   late ps
-#   clk_link   u_scheduler.g_port[0].queue[27][4]$_DFFE_PP_/CLK     340.4     388.7
-#   clk_ft     u_ft_upper.bank[505]$_DFF_P_/CLK                     167.2     191.8
-#   clk_fab    u_ahb.ahb_hrdata[21]$_SDFFE_PP0P_/CLK                 35.6      42.0
+#   clock      reference register                             early ps   late ps
+#   clk_link   u_seq.g_slice[0].inter_left[10]$_DFFE_PP_/CLK     358.5     410.6
+#   clk_ft     u_ft_lower.bank[338]$_DFF_P_/CLK                  168.2     192.4
+#   clk_fab    u_ahb.ahb_hrdata[0]$_SDFFE_PP0P_/CLK               48.7      56.7
 
 # Times in ps, capacitance in fF.
 
@@ -72,10 +72,10 @@ set_load 4.0 [all_outputs]
 # the slices' registered link pins.
 set link_in  [get_ports {link?_rx_valid link?_rx_last link?_rx_data[*] link?_tx_ready}]
 set link_out [get_ports {link?_rx_ready link?_tx_valid link?_tx_last link?_tx_data[*]}]
-set_input_delay -clock clk_link -max 718.7 $link_in
-set_input_delay -clock clk_link -min 340.4 $link_in
-set_output_delay -clock clk_link -max -58.7 $link_out
-set_output_delay -clock clk_link -min -340.4 $link_out
+set_input_delay -clock clk_link -max 740.6 $link_in
+set_input_delay -clock clk_link -min 358.5 $link_in
+set_output_delay -clock clk_link -max -80.6 $link_out
+set_output_delay -clock clk_link -min -358.5 $link_out
 
 # ----------------------------------------------------------------------------
 # clk_link: scale-out ports 0 and 1
@@ -83,10 +83,10 @@ set_output_delay -clock clk_link -min -340.4 $link_out
 
 set scale_out_in  [get_ports {so?_tx_credit so?_rx_valid so?_rx_last so?_rx_data[*] so?_peer_up}]
 set scale_out_out [get_ports {so?_tx_valid so?_tx_last so?_tx_data[*] so?_rx_credit so?_up}]
-set_input_delay -clock clk_link -max 858.7 $scale_out_in
-set_input_delay -clock clk_link -min 340.4 $scale_out_in
-set_output_delay -clock clk_link -max 81.3 $scale_out_out
-set_output_delay -clock clk_link -min -340.4 $scale_out_out
+set_input_delay -clock clk_link -max 880.6 $scale_out_in
+set_input_delay -clock clk_link -min 358.5 $scale_out_in
+set_output_delay -clock clk_link -max 59.4 $scale_out_out
+set_output_delay -clock clk_link -min -358.5 $scale_out_out
 
 # ----------------------------------------------------------------------------
 # clk_link: scan ports
@@ -100,10 +100,10 @@ for {set chain 0} {$chain < 24} {incr chain} {
     lappend scan_link_in  [get_ports "scan_in\[$chain\]"]
     lappend scan_link_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay -clock clk_link -max 718.7 $scan_link_in
-set_input_delay -clock clk_link -min 340.4 $scan_link_in
-set_output_delay -clock clk_link -max -58.7 $scan_link_out
-set_output_delay -clock clk_link -min -340.4 $scan_link_out
+set_input_delay -clock clk_link -max 740.6 $scan_link_in
+set_input_delay -clock clk_link -min 358.5 $scan_link_in
+set_output_delay -clock clk_link -max -80.6 $scan_link_out
+set_output_delay -clock clk_link -min -358.5 $scan_link_out
 
 # No setup check on the scan ports in this mode. The case analysis above
 # holds scan_en at 0, and scan_en reaches the SE pin of every scan flop and
@@ -123,15 +123,15 @@ set_false_path -setup -to   [get_ports {scan_out[*]}]
 # clk_ft: pass-through
 # ----------------------------------------------------------------------------
 
-set_input_delay -clock clk_ft -max 616.8 [get_ports {ft_in[*]}]
-set_input_delay -clock clk_ft -min 167.2 [get_ports {ft_in[*]}]
-set_output_delay -clock clk_ft -max 233.2 [get_ports {ft_out[*]}]
-set_output_delay -clock clk_ft -min -167.2 [get_ports {ft_out[*]}]
+set_input_delay -clock clk_ft -max 617.4 [get_ports {ft_in[*]}]
+set_input_delay -clock clk_ft -min 168.2 [get_ports {ft_in[*]}]
+set_output_delay -clock clk_ft -max 232.6 [get_ports {ft_out[*]}]
+set_output_delay -clock clk_ft -min -168.2 [get_ports {ft_out[*]}]
 
-set_input_delay -clock clk_ft -max 616.8 [get_ports {scan_in[24]}]
-set_input_delay -clock clk_ft -min 167.2 [get_ports {scan_in[24]}]
-set_output_delay -clock clk_ft -max 233.2 [get_ports {scan_out[24]}]
-set_output_delay -clock clk_ft -min -167.2 [get_ports {scan_out[24]}]
+set_input_delay -clock clk_ft -max 617.4 [get_ports {scan_in[24]}]
+set_input_delay -clock clk_ft -min 168.2 [get_ports {scan_in[24]}]
+set_output_delay -clock clk_ft -max 232.6 [get_ports {scan_out[24]}]
+set_output_delay -clock clk_ft -min -168.2 [get_ports {scan_out[24]}]
 
 # ----------------------------------------------------------------------------
 # clk_fab: AHB-Lite register port
@@ -141,15 +141,15 @@ set_output_delay -clock clk_ft -min -167.2 [get_ports {scan_out[24]}]
 set ahb_in  [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite
                         ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_out [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_input_delay -clock clk_fab -max 1042.0 $ahb_in
-set_input_delay -clock clk_fab -min 35.6 $ahb_in
-set_output_delay -clock clk_fab -max 958.0 $ahb_out
-set_output_delay -clock clk_fab -min -35.6 $ahb_out
+set_input_delay -clock clk_fab -max 1056.7 $ahb_in
+set_input_delay -clock clk_fab -min 48.7 $ahb_in
+set_output_delay -clock clk_fab -max 943.3 $ahb_out
+set_output_delay -clock clk_fab -min -48.7 $ahb_out
 
-set_input_delay -clock clk_fab -max 1042.0 [get_ports {scan_in[25]}]
-set_input_delay -clock clk_fab -min 35.6 [get_ports {scan_in[25]}]
-set_output_delay -clock clk_fab -max 958.0 [get_ports {scan_out[25]}]
-set_output_delay -clock clk_fab -min -35.6 [get_ports {scan_out[25]}]
+set_input_delay -clock clk_fab -max 1056.7 [get_ports {scan_in[25]}]
+set_input_delay -clock clk_fab -min 48.7 [get_ports {scan_in[25]}]
+set_output_delay -clock clk_fab -max 943.3 [get_ports {scan_out[25]}]
+set_output_delay -clock clk_fab -min -48.7 [get_ports {scan_out[25]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous input and crossings
@@ -163,9 +163,12 @@ set_max_delay -ignore_clock_latency 941.2 -from [get_ports rst_link_n]
 set_false_path -hold -from [get_ports rst_link_n]
 
 # The register handshake between clk_fab and clk_link moves a toggle through a
-# two-stage synchronizer while its address and data are held still. Every
+# two-stage synchronizer while its address and data are held still. Neither
+# reset clears the held fields: the request's change only when a new access
+# is taken, after LINK_READY, and the read data only at a request. Every
 # crossing, toggle or held data, is bounded to one link period, well inside
-# the two synchronizer cycles before the data is read, and has no hold check.
+# the two synchronizer cycles before the data is read, so skew between the
+# bits of a field does not matter, and has no hold check.
 set_max_delay -ignore_clock_latency 941.2 -from [get_clocks clk_fab]  -to [get_clocks clk_link]
 set_max_delay -ignore_clock_latency 941.2 -from [get_clocks clk_link] -to [get_clocks clk_fab]
 set_false_path -hold -from [get_clocks clk_fab]  -to [get_clocks clk_link]

@@ -2,7 +2,7 @@
 # age_top_shift_typical.sdc : top level, scan shift mode, at TT
 # ============================================================================
 # Written by make handoff (mk/handoff.mk) from sdc/age_top_shift.sdc for the
-# layout of run 026. Do not edit.
+# layout of run 028. Do not edit.
 #
 # The project's budgets count from the mean clock arrival at the block's
 # registers. Here each is given against the clock at its port: an input
@@ -11,10 +11,10 @@
 # -min. The arrivals were read at TT on the routed layout with its
 # extracted wires.
 #
-#   clock      reference register                     early ps   late ps
-#   clk_link   u_egress0.send_data_n[60]$_DFF_P_/CLK     442.2     505.5
-#   clk_ft     u_ft_upper.bank[18]$_DFF_P_/CLK           207.1     238.5
-#   clk_fab    u_ahb.ahb_hrdata[16]$_SDFFE_PP0P_/CLK      43.9      52.2
+#   clock      reference register                            early ps   late ps
+#   clk_link   u_seq.g_slice[1].intra_left[6]$_DFFE_PP_/CLK     460.4     529.5
+#   clk_ft     u_ft_lower.bank[131]$_DFF_P_/CLK                 208.9     239.7
+#   clk_fab    u_ahb.req_wdata[13]$_DFFE_PP_/CLK                 59.7      73.7
 
 # Times in ps, capacitance in fF.
 
@@ -70,20 +70,20 @@ for {set chain 0} {$chain < 24} {incr chain} {
     lappend scan_link_in  [get_ports "scan_in\[$chain\]"]
     lappend scan_link_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay -clock clk_link -max 2505.5 $scan_link_in
-set_input_delay -clock clk_link -min 442.2 $scan_link_in
-set_output_delay -clock clk_link -max 1494.5 $scan_link_out
-set_output_delay -clock clk_link -min -442.2 $scan_link_out
+set_input_delay -clock clk_link -max 2529.5 $scan_link_in
+set_input_delay -clock clk_link -min 460.4 $scan_link_in
+set_output_delay -clock clk_link -max 1470.5 $scan_link_out
+set_output_delay -clock clk_link -min -460.4 $scan_link_out
 
-set_input_delay -clock clk_ft -max 2238.5 [get_ports {scan_in[24]}]
-set_input_delay -clock clk_ft -min 207.1 [get_ports {scan_in[24]}]
-set_output_delay -clock clk_ft -max 1761.5 [get_ports {scan_out[24]}]
-set_output_delay -clock clk_ft -min -207.1 [get_ports {scan_out[24]}]
+set_input_delay -clock clk_ft -max 2239.7 [get_ports {scan_in[24]}]
+set_input_delay -clock clk_ft -min 208.9 [get_ports {scan_in[24]}]
+set_output_delay -clock clk_ft -max 1760.3 [get_ports {scan_out[24]}]
+set_output_delay -clock clk_ft -min -208.9 [get_ports {scan_out[24]}]
 
-set_input_delay -clock clk_fab -max 2052.2 [get_ports {scan_in[25]}]
-set_input_delay -clock clk_fab -min 43.9 [get_ports {scan_in[25]}]
-set_output_delay -clock clk_fab -max 1947.8 [get_ports {scan_out[25]}]
-set_output_delay -clock clk_fab -min -43.9 [get_ports {scan_out[25]}]
+set_input_delay -clock clk_fab -max 2073.7 [get_ports {scan_in[25]}]
+set_input_delay -clock clk_fab -min 59.7 [get_ports {scan_in[25]}]
+set_output_delay -clock clk_fab -max 1926.3 [get_ports {scan_out[25]}]
+set_output_delay -clock clk_fab -min -59.7 [get_ports {scan_out[25]}]
 
 # ----------------------------------------------------------------------------
 # Functional ports
@@ -95,27 +95,27 @@ set link_in       [get_ports {link?_rx_valid link?_rx_last link?_rx_data[*] link
 set link_out      [get_ports {link?_rx_ready link?_tx_valid link?_tx_last link?_tx_data[*]}]
 set scale_out_in  [get_ports {so?_tx_credit so?_rx_valid so?_rx_last so?_rx_data[*] so?_peer_up}]
 set scale_out_out [get_ports {so?_tx_valid so?_tx_last so?_tx_data[*] so?_rx_credit so?_up}]
-set_input_delay -clock clk_link -max 835.5 $link_in
-set_input_delay -clock clk_link -min 442.2 $link_in
-set_output_delay -clock clk_link -max -175.5 $link_out
-set_output_delay -clock clk_link -min -442.2 $link_out
-set_input_delay -clock clk_link -max 975.5 $scale_out_in
-set_input_delay -clock clk_link -min 442.2 $scale_out_in
-set_output_delay -clock clk_link -max -35.5 $scale_out_out
-set_output_delay -clock clk_link -min -442.2 $scale_out_out
+set_input_delay -clock clk_link -max 859.5 $link_in
+set_input_delay -clock clk_link -min 460.4 $link_in
+set_output_delay -clock clk_link -max -199.5 $link_out
+set_output_delay -clock clk_link -min -460.4 $link_out
+set_input_delay -clock clk_link -max 999.5 $scale_out_in
+set_input_delay -clock clk_link -min 460.4 $scale_out_in
+set_output_delay -clock clk_link -max -59.5 $scale_out_out
+set_output_delay -clock clk_link -min -460.4 $scale_out_out
 
-set_input_delay -clock clk_ft -max 663.5 [get_ports {ft_in[*]}]
-set_input_delay -clock clk_ft -min 207.1 [get_ports {ft_in[*]}]
-set_output_delay -clock clk_ft -max 186.5 [get_ports {ft_out[*]}]
-set_output_delay -clock clk_ft -min -207.1 [get_ports {ft_out[*]}]
+set_input_delay -clock clk_ft -max 664.7 [get_ports {ft_in[*]}]
+set_input_delay -clock clk_ft -min 208.9 [get_ports {ft_in[*]}]
+set_output_delay -clock clk_ft -max 185.3 [get_ports {ft_out[*]}]
+set_output_delay -clock clk_ft -min -208.9 [get_ports {ft_out[*]}]
 
 set ahb_in  [get_ports {ahb_hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite
                         ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
 set ahb_out [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_input_delay -clock clk_fab -max 1052.2 $ahb_in
-set_input_delay -clock clk_fab -min 43.9 $ahb_in
-set_output_delay -clock clk_fab -max 947.8 $ahb_out
-set_output_delay -clock clk_fab -min -43.9 $ahb_out
+set_input_delay -clock clk_fab -max 1073.7 $ahb_in
+set_input_delay -clock clk_fab -min 59.7 $ahb_in
+set_output_delay -clock clk_fab -max 926.3 $ahb_out
+set_output_delay -clock clk_fab -min -59.7 $ahb_out
 
 # ----------------------------------------------------------------------------
 # Asynchronous input and crossings

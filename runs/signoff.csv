@@ -2,18 +2,18 @@ name,figure,value
 age_slice,bench_block_cycles,256
 age_slice,bench_scale_out_buffer_max,8
 age_slice,bench_segment_pool_max,11
-age_slice,cell_area_um2,5429.91
+age_slice,cell_area_um2,5383.24
 age_slice,core_area_um2,23097.5
 age_slice,die_area_um2,23201.1
 age_slice,excepted_endpoints,0
 age_slice,exceptions,2
-age_slice,hold_slack_ns,0.011021
+age_slice,hold_slack_ns,0.011319
 age_slice,period_ns,0.9412
-age_slice,power_mw,65.6983
-age_slice,setup_slack_ns,0.033564
-age_slice,synth_cells,24489
-age_slice,timed_endpoints,36272
-age_slice,wire_length_um,571101
+age_slice,power_mw,65.9654
+age_slice,setup_slack_ns,0.050953
+age_slice,synth_cells,24713
+age_slice,timed_endpoints,36302
+age_slice,wire_length_um,566600
 age_top,bench_block_cycles,256
 age_top,bench_scale_out_buffer_max,8
 age_top,bench_segment_pool_max,11

@@ -30,6 +30,7 @@ module read_latency_tb;
     logic [5:0]   dq_inter_desc = '0;
     logic         cfg_rx_enable = 1'b0;
     logic         cfg_flush = 1'b0;
+    logic [1:0]   cfg_drop = 2'b00;
     logic         scan_en = 1'b0;
     logic [1:0]   scan_in = '0;
 

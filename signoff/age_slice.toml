@@ -24,7 +24,7 @@ top       = "age_slice_tb"
 files     = ["tb/age_slice_tb.sv"]
 plusargs  = ["+test=workload", "+test=crossbar_write", "+test=flush_free", "+test=ingress_pairs",
              "+test=read_pause", "+test=flush_pulse", "+test=flush_priority", "+test=random +seed=1",
-             "+test=random +seed=2", "+test=random +seed=3", "+test=random +seed=4"]
+             "+test=random +seed=2", "+test=random +seed=3", "+test=random +seed=4", "+test=port_drop"]
 timescale = "1ns/1ps"
 
 # port budgets, derived from the top (design specification, section 5.2)

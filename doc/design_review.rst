@@ -827,8 +827,8 @@ and the one miss, are given in the following table.
      - The slice takes ``cfg_drop[1:0]``, a one-cycle pulse that empties
        one port's reserved segment and returns it on ``xb_wr_free``. The
        crossbar writer keeps for each port the slices that its current
-       block has been given and pulses ``cfg_drop`` to exactly those, two
-       registers after the drop. A port event while no operation runs
+       block has been given and pulses ``cfg_drop`` to exactly those on the
+       ingress chain, one cycle behind the port's last beat. A port event while no operation runs
        causes no flush (interface specification, sections 7.2 and 7.5).
      - ``test=port_drop`` of the top bench (cases a, a2, a3 and b), and
        ``port_drop`` of the slice bench.

@@ -49,26 +49,25 @@ buffers and the register port.
 -----------
 
 Every signal pin lies on the outline. The following table gives the pin
-groups by edge, as the abstract of run 026 places them (the same pins as
-run 025's). Positions are pin
+groups by edge, as the abstract of run 028 places them. Positions are pin
 centres along the edge, from the south-west corner.
 
 ==============================  =====  =====  =====  ========================
 Group                           Pins   Edge   Layer  Position (um)
 ==============================  =====  =====  =====  ========================
-``link0_*``                     518    west   M4     y = 457.79 to 508.67
-``link1_*``                     518    west   M4     y = 328.19 to 379.07
-``link2_*``                     518    west   M4     y = 198.59 to 249.47
-``link3_*``                     518    west   M4     y = 68.99 to 119.87
-``link4_*``                     518    east   M4     y = 457.79 to 508.67
-``link5_*``                     518    east   M4     y = 328.19 to 379.07
-``link6_*``                     518    east   M4     y = 198.59 to 249.47
-``link7_*``                     518    east   M4     y = 68.99 to 119.87
+``link0_*``                     518    west   M4     y = 456.64 to 508.67
+``link1_*``                     518    west   M4     y = 327.04 to 379.07
+``link2_*``                     518    west   M4     y = 197.44 to 249.47
+``link3_*``                     518    west   M4     y = 67.84 to 119.87
+``link4_*``                     518    east   M4     y = 456.64 to 508.67
+``link5_*``                     518    east   M4     y = 327.04 to 379.07
+``link6_*``                     518    east   M4     y = 197.44 to 249.47
+``link7_*``                     518    east   M4     y = 67.84 to 119.87
 ``ft_in[511:0]``                512    north  M5     x = 198.44 to 282.35
 ``clk_ft``                      1      north  M5     x = 240.20
 ``so0_*``                       520    south  M5     x = 87.04 to 165.90
-``ahb_*``                       87     south  M5     x = 167.34 to 194.70
-``clk_fab``                     1      south  M5     x = 194.99
+``clk_fab``                     1      south  M5     x = 167.34
+``ahb_*``                       87     south  M5     x = 167.63 to 194.99
 ``rst_link_n``                  1      south  M5     x = 198.44
 ``ft_out[511:0]``               512    south  M5     x = 198.54 to 282.35
 ``clk_link``                    1      south  M5     x = 240.20
@@ -154,16 +153,16 @@ chip's clock tree must reach each clock pin earlier than the neighbouring
 registers by about the arrival in the following table. Each figure is the
 arrival at the register next to the mean, read by the hand-off sessions on
 the final layouts with extracted wires, one corner a session (section 9):
-the top's on run 026, the slice's on run 024 for a slice on its own. The
+the top's on run 028, the slice's on run 027 for a slice on its own. The
 top's tree already allows for the slice's.
 
 ==========  =========  ============  ============  ============  ============
 Clock       Level      SS, early     SS, late      FF, early     FF, late
 ==========  =========  ============  ============  ============  ============
-clk_link    top        620.2 ps      709.4 ps      340.4 ps      388.7 ps
-clk_ft      top        275.0 ps      317.6 ps      167.2 ps      191.8 ps
-clk_fab     top        58.5 ps       69.7 ps       35.6 ps       42.0 ps
-clk_link    slice      274.4 ps      322.2 ps      152.6 ps      176.6 ps
+clk_link    top        639.3 ps      732.3 ps      358.5 ps      410.6 ps
+clk_ft      top        277.9 ps      320.0 ps      168.2 ps      192.4 ps
+clk_fab     top        83.1 ps       99.8 ps       48.7 ps       56.7 ps
+clk_link    slice      301.9 ps      354.0 ps      165.4 ps      191.7 ps
 ==========  =========  ============  ============  ============  ============
 
 The hand-off constraints (section 9.2) carry the same figures in their
@@ -254,7 +253,16 @@ allows. The channel is therefore limited as follows.
   at the engine's ``tx_data`` pins, the channel included.
 
 A longer channel lowers the send rate in proportion. A loop of 17 cycles
-sustains 0.47 beat a cycle against the 0.5 that the workload needs.
+sustains 0.47 beat a cycle against the 0.5 that the workload needs. Even
+with no channel a port moves less than the one beat a cycle of the
+requirements: it sends 8 beats per 9 + d cycles, d being the peer's credit
+return, and receives 32 beats per 33 cycles (design specification, section
+2.4, and ``signoff/pending``).
+
+Each port's ``peer_up`` must stay low for at least 4 clk_link cycles when
+the peer goes down. A fall drops the port's partial block, and after an
+abort a port resumes only once its ``peer_up`` has fallen (interface
+specification, section 7.5).
 
 The pass-through takes three clk_ft cycles from ``ft_in`` to the next stage
 after ``ft_out`` and carries no logic. The links and the scale-out ports are

@@ -90,12 +90,13 @@ For each port the crossbar writer keeps the slices that the port's current
 block has been given, from the launch of its first shard until its shard 7
 is written. When the port drops its partial block (``peer_up`` low, a
 framing error, or its stop after an abort), the writer sends ``cfg_drop`` to
-exactly those slices two registers after the drop, which is after every
-beat of that port already on its way to them. Each slice then returns the
-segment's write token through ``xb_wr_free``. A shard launched with no beat
-written yet has no state in its slice, and its slice's pulse still returns
-the token. A flush drops every reserved segment and restores every token,
-and a port event while no operation runs causes no flush.
+exactly those slices through the ingress chain's registers, one cycle behind
+the port's last beat on the same path. The slice's segment state ignores a
+shard end that its skid buffer writes after the drop. Each slice then
+returns the segment's write token through ``xb_wr_free``. A shard launched
+with no beat written yet has no state in its slice, and its slice's pulse
+still returns the token. A flush drops every reserved segment and restores
+every token, and a port event while no operation runs causes no flush.
 
 1.3 Scoreboard
 --------------

@@ -1108,6 +1108,13 @@
     end
   endtask
 
+  task automatic expect_no_late_credits(int port, string what);
+    if (late_credits[port] != 0) begin
+      fail($sformatf("%s: port %0d granted %0d credits after its framing error, before its peer_up fell", what,
+                     port, late_credits[port]));
+    end
+  endtask
+
   // ==========================================================================
   // Scale-out port events while no operation runs
   // ==========================================================================
@@ -1115,22 +1122,23 @@
   localparam int EVENT_FRAMING = 1;
   localparam int DOWN_CYCLES   = 20;
 
-  // Port 0's peer starts a block at half rate. Either its peer_up falls for
-  // 20 cycles after 40 beats, while shard 1 is being written into slice 1,
-  // or the first shard carries a last on beat `early`. After the error the
-  // peer goes on sending while it holds credits.
-  task automatic port_event(int kind, int early, string what);
+  // The port's peer starts a block, at half rate unless told otherwise.
+  // Either its peer_up falls for 20 cycles once `beat` beats are taken, or
+  // the block carries a last on beat `beat`. After the error the peer goes
+  // on sending while it holds credits.
+  task automatic port_event(int port, int kind, int beat, string what, int every = 2);
     if (kind == EVENT_DOWN) begin
-      send_loose(0, 1, BLOCK_BEATS, 2, -1);
-      wait_loose(0, 40, what);
-      peer_down(0, DOWN_CYCLES);
+      send_loose(port, 1, BLOCK_BEATS, every, -1);
+      wait_loose(port, beat, what);
+      peer_down(port, DOWN_CYCLES);
     end else begin
-      send_loose(0, 1, BLOCK_BEATS, 2, early);
-      wait_loose(0, early + 1, what);
+      send_loose(port, 1, BLOCK_BEATS, every, beat);
+      wait_loose(port, beat + 1, what);
       wait_link(200);
       sync_link();
-      peer_loose_left[0] = 0;
-      $display("[%0t] port 0 peer sent %0d beats after its early last", $time, peer_loose_sent[0] - early - 1);
+      peer_loose_left[port] = 0;
+      $display("[%0t] port %0d peer sent %0d beats after its early last", $time, port,
+               peer_loose_sent[port] - beat - 1);
     end
   endtask
 
@@ -1156,7 +1164,7 @@
     wait_remote_sent(1, 1, {what, ", port 1 before the event"});
     wait_link(64);
 
-    port_event(kind, early, what);
+    port_event(0, kind, (kind == EVENT_DOWN) ? 40 : early, what);
     if (kind == EVENT_FRAMING) begin
       expect_status(32'h1 << 16, 32'h0003_FF07, {what, ", error recorded and nothing aborted"});
     end
@@ -1174,12 +1182,7 @@
                      peer_tx_credit[1], RECEIVE_BUFFER_BEATS));
     end
 
-    if (kind == EVENT_FRAMING) begin
-      if (late_credits[0] != 0) begin
-        fail($sformatf("%s: port 0 granted %0d credits after its framing error, before its peer_up fell", what,
-                       late_credits[0]));
-      end
-    end
+    if (kind == EVENT_FRAMING) expect_no_late_credits(0, what);
 
     // port 0 after a fall and rise of its peer_up
     second = small_config(1, 1, 2, 1'b0, 1'b0);
@@ -1253,7 +1256,7 @@
       fail($sformatf("%s: STATUS 0x%08h with link 3 held, expected DONE alone%s", what, status, progress_text()));
     end
 
-    port_event(kind, early, what);
+    port_event(0, kind, (kind == EVENT_DOWN) ? 40 : early, what);
     wait_link(100);
 
     sync_link();
@@ -1272,12 +1275,73 @@
     sends_active  = 1'b0;
   endtask
 
+  // Port 0's whole block waits in the slices while port 1 has its event.
+  // Port 1 then brings a new block, and one operation must forward both
+  // blocks, port 0's first. In the peer_up case port 0 is itself cut
+  // during shard 7 before its block comes, and in the framing case port 1
+  // is, so that each port's next block also shows that all eight slices
+  // dropped their part.
+  task automatic drop_mirror_case(int kind);
+    age_config c;
+    string     what;
+    int        cut_beat;
+    cut_beat = 7 * SHARD_BEATS + 13;
+    if (kind == EVENT_DOWN) what = "port_drop c: port 1 peer_up low while idle, port 0's block waiting";
+    else what = $sformatf("port_drop c2: last on beat %0d of port 1 while idle, port 0's block waiting", cut_beat);
+    $display("[%0t] %s", $time, what);
+    restart_engine();
+    arm_ingress();
+    c = small_config(1, 2, 1, 1'b0, 1'b1);
+    c.send_enable = 1'b0;
+    prepare_operation(c);
+
+    // port 0 cut during its shard 7
+    if (kind == EVENT_DOWN) begin
+      port_event(0, EVENT_FRAMING, cut_beat, what, 1);
+      expect_status(32'h1 << 16, 32'h0003_FF07, {what, ", port 0's error recorded and nothing aborted"});
+      expect_no_late_credits(0, what);
+      peer_down(0, DOWN_CYCLES);
+      expect_fresh_credits(0, what);
+    end
+
+    // port 0's block lands in every slice
+    sync_link();
+    peer_tx_enable[0] = 1'b1;
+    wait_remote_sent(0, 1, {what, ", port 0 before the event"});
+    wait_link(64);
+
+    // port 1's event
+    if (kind == EVENT_DOWN) begin
+      port_event(1, EVENT_DOWN, 40, what);
+    end else begin
+      port_event(1, EVENT_FRAMING, cut_beat, what, 1);
+      expect_status(32'h1 << 17, 32'h0003_FF07, {what, ", error recorded and nothing aborted"});
+      expect_no_late_credits(1, what);
+      peer_down(1, DOWN_CYCLES);
+    end
+    expect_fresh_credits(1, what);
+    if (peer_tx_credit[0] != RECEIVE_BUFFER_BEATS) begin
+      fail($sformatf("%s: port 0 holds %0d credits after port 1's event, expected %0d", what, peer_tx_credit[0],
+                     RECEIVE_BUFFER_BEATS));
+    end
+
+    // port 1's new block, then both forwarded
+    sync_link();
+    peer_tx_enable[1] = 1'b1;
+    wait_remote_sent(1, 1, {what, ", port 1 after its peer_up returned"});
+    wait_link(64);
+    launch_operation(c);
+    finish_operation();
+  endtask
+
   task automatic test_port_drop();
     drop_idle_case(EVENT_DOWN, -1);
     drop_idle_case(EVENT_FRAMING, 13);
     drop_whole_shards_case();
     drop_egress_case(EVENT_DOWN, -1);
     drop_egress_case(EVENT_FRAMING, 5);
+    drop_mirror_case(EVENT_DOWN);
+    drop_mirror_case(EVENT_FRAMING);
   endtask
 
   // ==========================================================================

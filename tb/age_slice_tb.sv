@@ -1564,6 +1564,48 @@ module age_slice_tb;
     written[14] = 1'b0;
     expect_free(1, 0, "forward of the shard after the flush");
 
+    // The same with a flush of one cycle, in the cycle of the last read,
+    // and the port's next shard written from the first cycle after it at
+    // one beat in three, its descriptor pushed at once. The waiting beats
+    // went with the flush, so the shard must leave only after its own last
+    // beat, with its own data.
+    write_shard(1'b1, 3);
+    for (int beat = 0; beat < SHARD_BEATS; beat++) stored[14][beat] = pattern(5, beat);
+    egress_segment.push_back(14);
+    fork
+      for (int cycle_index = 0; cycle_index < SHARD_BEATS + 3 + 3 * SHARD_BEATS; cycle_index++) begin
+        int next_beat;
+        next_beat   = (cycle_index - SHARD_BEATS - 3) / 3;
+        xb_wr_valid = (cycle_index < SHARD_BEATS)
+                      || ((cycle_index >= SHARD_BEATS + 3) && ((cycle_index - SHARD_BEATS - 3) % 3 == 0));
+        xb_wr_last  = (cycle_index == SHARD_BEATS - 1) || (xb_wr_valid && (next_beat == SHARD_BEATS - 1));
+        xb_wr_port  = 1'b0;
+        xb_wr_data  = (cycle_index < SHARD_BEATS) ? pattern(4, cycle_index) : pattern(5, next_beat);
+        xb_rd_req   = (cycle_index >= 28) && (cycle_index <= SHARD_BEATS + 2);
+        xb_rd_seg   = 4'd15;
+        xb_rd_beat  = 5'(4 + 8 * (cycle_index % 4));
+        cfg_flush   = (cycle_index == SHARD_BEATS + 2);
+        step();
+      end
+      begin
+        step(SHARD_BEATS + 5);
+        push_inter(1'b0, 0);
+      end
+    join
+    xb_wr_valid = 1'b0;
+    xb_wr_last  = 1'b0;
+    xb_rd_req   = 1'b0;
+    written[15] = 1'b0;
+    waited = 0;
+    while ((egress_segment.size() != 0) && (waited < WAIT_LIMIT)) begin
+      step();
+      waited++;
+    end
+    if (egress_segment.size() != 0) fail("the shard written after the one-cycle flush was never forwarded");
+    step(8);
+    written[14] = 1'b0;
+    expect_free(2, 1, "one-cycle flush with a crossbar write held up, then the next shard's forward");
+
     cfg_rx_enable = 1'b1;
     step(4);
 

@@ -417,30 +417,30 @@ pins       every slice pin that the top's DEF wires        a slice pin moved by 
 ------------------
 
 The following table gives the state of the views on the final layouts,
-slice run 024 and top run 026, as ``make handoff`` built and checked them.
-A clean checkout of commit a43d692 rebuilt both layouts and every view with
-``make signoff-build`` in 17 minutes, the same DEF and netlist as runs 024
-and 026 byte for byte, and the committed views compared equal in both
-levels' sign-off runs there.
+slice run 027 and top run 028, as ``make handoff`` built and checked them.
+A clean checkout of commit 664b823 rebuilt both layouts and every view with
+``make signoff-build`` in 21 minutes, the same DEF, netlist and GDS as runs
+027 and 028 byte for byte, and the committed views compared equal in both
+levels' sign-off runs.
 
 =====================  ===============================  ===================================
-View                   Slice, run 024                   Top, run 026
+View                   Slice, run 027                   Top, run 028
 =====================  ===============================  ===================================
 GDS, netlist           built                            built
 abstract               built, check passed              built, check passed (6,352 signal
-                       (1,095 signal pins)              pins, supply on M9)
+                       (1,097 signal pins)              pins, supply on M9)
 timing views, SPEF     built at SS, TT and FF, check    built at SS, TT and FF, check
                        passed                           passed; Liberty not committed
 constraints            both modes at every corner,      both modes at every corner, check
                        check passed                     passed against the slice's SS view
-slice pins in the top  check passed, 8,736 wired pins   not applicable
+slice pins in the top  check passed, 8,752 wired pins   not applicable
                        and 24 unread outputs
 =====================  ===============================  ===================================
 
 The 24 unread outputs are the slices' ``sb_stage_shard`` pins, which the
-scoreboard does not use. The slowest clock-to-output arcs are 714.1, 504.3
-and 384.9 ps at SS, TT and FF for the slice and 1,725.4, 1,227.3 and
-945.6 ps for the top, each view written with its corner alone.
+scoreboard does not use. The slowest clock-to-output arcs are 702.6, 490.0
+and 369.2 ps at SS, TT and FF for the slice and 1,680.3, 1,182.9 and
+905.5 ps for the top, each view written with its corner alone.
 
 10. Known limits
 ================

@@ -66,15 +66,15 @@ fails the bench. The measured latency is given in the following table.
 Measurement                   Limit       Result
 ============================  ==========  ========================
 RTL simulation                5 cycles    5 cycles
-routed slice netlist          5 cycles    5 cycles, run 024
+routed slice netlist          5 cycles    5 cycles, run 027
 ============================  ==========  ========================
 
 The routed figure comes from ``make read-latency``, which stages a shard
-through the link ingress of the final routed slice's netlist (run 024, with
+through the link ingress of the final routed slice's netlist (run 027, with
 its banks grouped by parity, and the SRAM model) and reads all 32 beats
-back through the crossbar port. The slices of run 021 (the same floorplan
-with the 370 ps link budget) and of run 007 (band registers by row) gave 5
-cycles as well. The
+back through the crossbar port. The slices of runs 024 and 021 (the same
+floorplan) and of run 007 (band registers by row) gave 5 cycles as well.
+The
 simulation has no delays, so it counts clock edges, and the timing of each
 edge is judged by the slice's sign-off at SS and FF.
 

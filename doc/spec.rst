@@ -1042,9 +1042,9 @@ engine would, only for space that it holds. The runs are the following.
   falling mid-shard with the receive buffer full, and a beat without a
   credit.
 - Scale-out port events while idle. A ``peer_up`` fall and a framing error
-  on one port while the other port's block waits in the slices, after part
-  of a block, and after DONE with link egress held, where only the port's
-  own partial block may be lost (``port_drop``). ``peer_up`` low for 4 to
+  on either port while the other port's block waits in the slices, after
+  part of a block, during shard 7, and after DONE with link egress held,
+  where only the port's own partial block may be lost (``port_drop``). ``peer_up`` low for 4 to
   14 cycles during an operation, after which the port must grant 8 credits
   and take a new block (``short_down``).
 - Status and handshake under reset. OP_CUT written 1 during a link reset

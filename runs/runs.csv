@@ -25,3 +25,5 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,c
 024,2026-12-26 21:44,age_slice,sign-off (PASS; link budget 415 ps with the OCV allowance),0.0411,0.000,0.0109,0,0,5527.6,2a49ea1
 025,2026-12-26 21:55,age_top,sign-off (PASS; release 1.0; on slice run 024; straps and supply pins cut back to the die),0.0111,0.000,0.0045,0,0,8452.7,7e2675d
 026,2026-12-27 05:13,age_top,sign-off (PASS; slice clock lead at the bare insertion; hold repair without padding; whole run in a clean checkout of a43d692),0.0102,0.000,0.0055,0,0,8152.1,166af5f
+027,2026-12-27 19:28,age_slice,sign-off (PASS; cfg_drop for the port drop; utilization 51.47% below 52 +/- 0.51%),0.0454,0.000,0.0111,0,0,5480.9,5fbe88c
+028,2026-12-27 19:41,age_top,final (port-event and handshake mends on slice run 027; flat hold at func FF -3.2 ps),0.0092,0.000,0.0072,0,0,8182.4,f1fdefa

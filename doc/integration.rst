@@ -17,14 +17,15 @@ in the Limavady-AGE interface specification, and the internal design in the
 Limavady-AGE design specification. This note gives what the chip integrator
 needs beyond them to place and connect the engine.
 
-This note describes the final layouts, slice run 024 and top run 026,
+This note describes the final layouts, slice run 027 and top run 028,
 whose views are committed in ``views/``. Both levels give SIGNOFF PASS in
-whole runs in both modes on them, and flat timing across the hierarchy
-passes (section 10). The latest release, release 1.0 (commit 3c8e3dc),
-holds the same slice and the earlier top of run 025, whose flat timing
-misses setup by 8.6 ps; run 026 has no release yet. The figures below name
-the run whose layout gave them. Where a figure has not been measured on
-these layouts, the text says so.
+whole runs in both modes on them, but flat timing across the hierarchy
+misses hold at func FF by 3.2 ps (section 10). The latest release, release
+1.0 (commit 3c8e3dc), holds the earlier slice and top of runs 024 and 025,
+before the mends of the scale-out port events and the register handshake;
+runs 027 and 028 have no release yet. The figures below name the run whose
+layout gave them. Where a figure has not been measured on these layouts,
+the text says so.
 
 2. Outline and pins
 ===================
@@ -113,12 +114,12 @@ shares and the latest figures of the sign-off's IR check.
 =========  =======  =========  =========================================
 Level      Share    At 0.7 V   Latest figure
 =========  =======  =========  =========================================
-slice      0.7%     4.9 mV     0.56% VDD, 0.57% VSS (run 024)
-top        1.8%     12.6 mV    1.38% VDD, 1.20% VSS (run 026)
+slice      0.7%     4.9 mV     0.61% VDD, 0.59% VSS (run 027)
+top        1.8%     12.6 mV    1.44% VDD, 1.25% VSS (run 028)
 =========  =======  =========  =========================================
 
-Over both levels the drop is 1.94% on VDD and 1.77% on VSS, against 2.5%
-(the targets script on the sign-off reports of runs 024 and 026). The top's
+Over both levels the drop is 2.05% on VDD and 1.85% on VSS, against 2.5%
+(the targets script on the sign-off reports of runs 027 and 028). The top's
 worst point on each rail lies in a west link strip, among the hold buffers
 before the slices' pins. The analysis counts each slice with its own run's
 power and each staging SRAM at 3 mW (section 8).
@@ -274,20 +275,20 @@ into it outside the engine.
 
 Every flop is a scan flop with only an inverting output, and clock gates
 take their test enable from ``scan_en``. Each chain stays within one clock
-domain. The following table gives the chains as the final stages of runs 024
-and 025 traced them; run 026 changes no stage up to the stitching, and the
-scan flush of every chain passed on its netlist. Polarity is counted from the scan input to the scan
-output of the level that holds the chain.
+domain. The following table gives the chains as the final stages of runs 027
+and 028 traced them, and the scan flush of every chain passed on their
+netlists. Polarity is counted from the scan input to the scan output of the
+level that holds the chain.
 
 ============  ==========  ===========  ========  =========================
 Chains        Clock       Held in      Flops     Polarity
 ============  ==========  ===========  ========  =========================
-2j            clk_link    slice j      3,849     inverted (slice chain 0)
-2j + 1        clk_link    slice j      3,850     true (slice chain 1)
-16 to 22      clk_link    top          1,219     inverted
-23            clk_link    top          1,216     true
+2j            clk_link    slice j      3,853     inverted (slice chain 0)
+2j + 1        clk_link    slice j      3,853     inverted (slice chain 1)
+16 to 22      clk_link    top          1,224     true
+23            clk_link    top          1,219     inverted
 24            clk_ft      top          1,024     true
-25            clk_fab     top          76        true
+25            clk_fab     top          77        inverted
 ============  ==========  ===========  ========  =========================
 
 The top's final stage checks that chains 0 to 15 run from each scan input to
@@ -378,8 +379,8 @@ name no path of the build machine. Each budget is written as a number
 against the clock at its port, the budget plus that register's arrival for an
 input and less it for an output, late for the maximum and early for the
 minimum. The header of each file names the register and gives its arrivals.
-For the slice at SS, the 415 ps link input budget thus stands at 737.2 ps
-(run 024).
+For the slice at SS, the 415 ps link input budget thus stands at 769.0 ps
+(run 027).
 
 9.3 Checks
 ----------
@@ -446,11 +447,11 @@ and 369.2 ps at SS, TT and FF for the slice and 1,680.3, 1,182.9 and
 ================
 
 - Both levels give SIGNOFF PASS in whole runs on the final layouts (slice
-  run 024, top run 026), and flat timing across the hierarchy passes in
-  both modes at SS and FF. Its thinnest margin is hold at func FF into
-  u_slice0 (``link0_rx_data[201]``), 2.5 ps. Run 026 has had no release
-  run; release 1.0 holds the top of run 025, whose flat timing misses setup
-  at func SS by 8.6 ps on link4_tx_ready into u_slice4's data clock gate.
+  run 027, top run 028), but flat timing across the hierarchy misses hold
+  at func FF by 3.2 ps on five ``link_rx_data`` bits into u_slice0 and
+  u_slice4 (``signoff/pending``). Setup at func SS (+19.4 ps) and the shift
+  mode are met. No release holds these layouts.
+- A scale-out port moves less than one beat a cycle (section 6.3).
 - The timing views cover the functional mode only. The shift mode has
   constraints but no timing view.
 - The top's Liberty views are built by ``make handoff`` and not committed.
@@ -463,5 +464,8 @@ and 369.2 ps at SS, TT and FF for the slice and 1,680.3, 1,182.9 and
 11. Open items
 ==============
 
-The sign-off's pending list holds no row for the final layouts. The only
-open item is that run 026 has no release run (section 10).
+The sign-off's pending list holds three rows for the final layouts: the
+flat hold miss of section 10, the scale-out ports' rate, and the slice's
+routed utilization of 51.47% against 52% +/- 0.51%. A top layout with the
+ECO stage's hold aim at 14 ps meets flat timing in the functional mode but
+has no whole sign-off run yet.

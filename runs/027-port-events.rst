@@ -1,6 +1,6 @@
-=================================================================
+==================================================================
 Runs 027 and 028: scale-out port events and the register handshake
-=================================================================
+==================================================================
 
 Four defects in the scale-out ports and the register port were mended in
 the RTL (commits 5fbe88c and 7a0471f), and both levels were laid out again
@@ -102,6 +102,48 @@ The top's final stage on extracted wires read setup +9.2 ps at SS and hold
 with an empty build folder rebuilt both layouts with ``make signoff-build``
 in 21 minutes, the DEF, netlist and GDS of runs 027 and 028 byte for byte,
 and built and checked every hand-off view.
+
+``signoff run signoff/age_top.toml --record`` on run 028, after the
+slice's whole run (19:53 to 00:03 UTC, 4 h 10 min):
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1111 s
+    PASS  lvs          7 of 7 items passed, 3844 s
+    PASS  slack        36 of 36 items passed, 4739 s
+    PASS  drc          3 of 3 items passed, 7480 s
+    PASS  clocks       22 of 22 items passed, 13181 s
+    PASS  ir           2 of 2 items passed, 14308 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=24208 ... cell_area_um2=7744.3 wire_length_um=1.6978e+06 power_mw=558.54 period_ns=0.9412 setup_slack_ns=0.008901 hold_slack_ns=0.007201 ...
+    SIGNOFF PASS age_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The figures against run 026's whole run are the following.
+
+=============================  ==============  ==============
+Figure                         Run 026         Run 028
+=============================  ==============  ==============
+setup, func SS                 +13.1 ps        +8.9 ps
+hold, FF                       +6.7 ps         +7.2 ps
+cell area (sign-off)           7,714.0 um2     7,744.3 um2
+synthesized cells              24,039          24,208
+wire length                    1.682 m         1.698 m
+power, top workload at TT      555.7 mW        558.5 mW
+IR drop, VDD                   1.38%           1.44%
+IR drop, VSS                   1.20%           1.25%
+clock skew, top                34.4 ps         44.1 ps
+clock insertion, top (SS)      689.1 ps        705.3 ps
+mutants, top bench             27 of 30        26 of 30
+coverage, lines and branches   99.37%, 99.1%   99.69%, 99.33%
+=============================  ==============  ==============
+
+The targets script on both whole runs' reports (``make targets
+CHECK_OUT=build/checks_par``): 7 of 8. The slice's utilization fails
+(51.47%); the drop over both levels is 2.05% on VDD and 1.85% on VSS, the
+top's skew 44.1 ps and insertion 705.3 ps, the slice's 43.5 ps and
+343.2 ps. Scan flush of every chain at both levels, the four-state reset
+check, the generated configuration and read latency (5 cycles) passed on
+the same netlists.
 
 Flat timing
 ===========

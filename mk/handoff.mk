@@ -16,7 +16,7 @@ HANDOFF_THREADS ?= 2
 # commit is that of the checkout, marked + where tracked files outside the
 # views differ from it.
 HANDOFF_RUN_age_slice ?= 027
-HANDOFF_RUN_age_top   ?= 028
+HANDOFF_RUN_age_top   ?= 029
 HANDOFF_COMMIT := $(shell git rev-parse --short HEAD 2>/dev/null)$(if   $(shell git status --porcelain --untracked-files=no -- . ':!$(HANDOFF_VIEWS)' 2>/dev/null),+)
 
 # Per level

@@ -131,6 +131,48 @@ repair_design -slew_margin 15
 repair_timing -setup -setup_margin $setup_aim -few_cells -skip_cell_moves
 repair_timing -hold -hold_margin $hold_aim -setup_margin 0 -few_cells -skip_cell_moves {*}$::env(HOLD_TOOL_ARGS)
 
+# The slices' link receive pins (link_rx_data, link_rx_valid, link_rx_last)
+# get a hold aim of their own. Each of them reaches its first flop in the
+# slice with little logic on the way, and flat timing puts the OCV derate
+# on the slice's own capture clock path (191.7 ps late at FF, slice run
+# 027), which the slice's timing view leaves out: those pins read hold
+# 10.4 ps worse in flat timing than in this view (top run 028, +7.2 here
+# and -3.2 flat at func FF). An aim of 14 ps for every end (trial T30) met
+# flat hold by 2.3 ps, but put two hold buffers before link0_tx_ready,
+# whose setup at SS then kept 0.003 ps at sign-off. So only the receive
+# pins are padded to the higher aim: every other end short of it is left
+# out of this repair by a hold false path, which is taken off right after,
+# and the constraints are checked to be as before.
+set rx_aim 17.0
+set rx_pins [dict create]
+foreach slice [get_cells -filter "ref_name == age_slice" *] {
+    foreach pin [get_pins [get_full_name $slice]/link_rx_*] {
+        if {[get_property $pin direction] eq "input"} { dict set rx_pins [get_full_name $pin] 1 }
+    }
+}
+if {[dict size $rx_pins] != 8 * 258} {
+    error "eco: [dict size $rx_pins] slice receive pins, expected [expr {8 * 258}]"
+}
+set others {}
+set rx_short 0
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                      -slack_max $rx_aim] {
+    set pin [$path_end pin]
+    if {[dict exists $rx_pins [get_full_name $pin]]} { incr rx_short; continue }
+    lappend others $pin
+}
+puts "eco: $rx_short receive pins and [llength $others] other ends below the receive aim of $rx_aim ps"
+set sdc_before [file join $report_dir eco_constraints_before.sdc]
+set sdc_after  [file join $report_dir eco_constraints_after.sdc]
+write_sdc -no_timestamp $sdc_before
+if {[llength $others]} { set_false_path -hold -to $others }
+repair_timing -hold -hold_margin $rx_aim -setup_margin 0 -few_cells -skip_cell_moves {*}$::env(HOLD_TOOL_ARGS)
+if {[llength $others]} { unset_path_exceptions -hold -to $others }
+write_sdc -no_timestamp $sdc_after
+set channel [open $sdc_before]; set text_before [read $channel]; close $channel
+set channel [open $sdc_after];  set text_after  [read $channel]; close $channel
+if {$text_before ne $text_after} { error "eco: the constraints differ after the receive pins' repair" }
+
 # ----------------------------------------------------------------------------
 # Last sign-off misses
 # ----------------------------------------------------------------------------

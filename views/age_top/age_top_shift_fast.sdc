@@ -2,7 +2,7 @@
 # age_top_shift_fast.sdc : top level, scan shift mode, at FF
 # ============================================================================
 # Written by make handoff (mk/handoff.mk) from sdc/age_top_shift.sdc for the
-# layout of run 028. Do not edit.
+# layout of run 029. Do not edit.
 #
 # The project's budgets count from the mean clock arrival at the block's
 # registers. Here each is given against the clock at its port: an input

@@ -888,3 +888,16 @@ and the one miss, are given in the following table.
        needs half a beat a cycle and meets it.
      - ``test=port_rate``, which prints each rate against its derivation
        and is not in the sign-off list; ``test=workload``.
+   * - 69
+     - Flat timing missed hold at func FF by 3.2 ps on five
+       ``link_rx_data`` bits into the north-row slices (runs 027 and 028),
+       while each level met its own hold. The slice's timing view leaves
+       out the OCV on the slice's clock path to the capturing register,
+       which grew with run 027's tree, and the top's hold aim of 7 ps no
+       longer covered it.
+     - medium
+     - The top's ECO stage pads the slices' link receive pins to a hold
+       aim of 17 ps and every other end to 7 ps (design specification,
+       section 5.2). An aim of 14 ps at every end (trial T30) also padded
+       ``link_tx_ready`` and left it 0.003 ps of setup at sign-off.
+     - Top run 029; flat timing in both modes at SS and FF.

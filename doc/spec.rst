@@ -633,6 +633,20 @@ end that already meets its margin; padding had put up to 12 hold buffers
 on link outputs that met hold by 20 ps. On run 026 flat timing passes at SS
 and FF with the flow's extraction (record of run 026).
 
+The slice's timing view gives each input pin one hold check against the
+clock at the pin, and leaves out the OCV on the slice's own clock path to
+the capturing register (191.7 ps late at FF on slice run 027), which flat
+timing counts. ``link_rx_data``, ``link_rx_valid`` and ``link_rx_last``
+reach their first register with little logic, so their hold reads worst
+there: 10.4 ps worse in flat timing than in the top's view on runs 027 and
+028, where the top's hold aim of 7 ps left them at -3.2 ps. The top's ECO
+stage therefore pads these 2,064 pins to a hold aim of 17 ps, and every
+other end to 7 ps. Their setup at SS has over 168 ps. An aim of 14 ps at
+every end also padded ``link_tx_ready``, whose window is the narrowest
+(trial T30: setup +0.003 ps at sign-off). On run 029 flat timing reads the
+receive pins' hold at +5.7 ps at func FF, and ``link_tx_ready`` keeps its
+setup of +19.4 ps at func SS.
+
 ``link_tx_ready`` has no pin register (section 3.2), so its path to the
 output register's clock gate and the egress buffer's pointers must fit in
 941.2 ps less the 415 ps budget and 28 ps of uncertainty, about 500 ps less

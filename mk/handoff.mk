@@ -101,9 +101,11 @@ $(HANDOFF_OUT)/$(1)/timing-$(2).sum: $(HANDOFF_OUT)/$(1)/layout.sum flow/common/
   $(foreach block,$(HANDOFF_BLOCKS_$(1)),$(BUILD)/$(block)/views/$(block)_$(2).lib) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^),$(1) $(2) $(VT_FLAVOURS))
 
+# The extractor stamps its date into the SPEF header, and the copy leaves
+# it empty, so that a rebuild gives the same file.
 ifneq ($(HANDOFF_SPEF_$(1)),)
 $(HANDOFF_OUT)/$(1)/$(1)_$(2).spef: $(HANDOFF_OUT)/$(1)/layout.sum
-	cp -f $(HANDOFF_SPEF_$(1)) $$@
+	sed -e '1,10s/^\*DATE .*/*DATE ""/' $(HANDOFF_SPEF_$(1)) > $$@
 
 $(HANDOFF_OUT)/$(1)/$(1)_$(2).lib $(HANDOFF_OUT)/$(1)/$(1)_func_$(2).arrivals &: \
   $(HANDOFF_OUT)/$(1)/timing-$(2).sum $(HANDOFF_OUT)/$(1)/$(1)_$(2).spef

@@ -17,13 +17,13 @@ in the Limavady-AGE interface specification, and the internal design in the
 Limavady-AGE design specification. This note gives what the chip integrator
 needs beyond them to place and connect the engine.
 
-This note describes the final layouts, slice run 027 and top run 028,
+This note describes the final layouts, slice run 027 and top run 029,
 whose views are committed in ``views/``. Both levels give SIGNOFF PASS in
-whole runs in both modes on them, but flat timing across the hierarchy
-misses hold at func FF by 3.2 ps (section 10). The latest release, release
-1.0 (commit 3c8e3dc), holds the earlier slice and top of runs 024 and 025,
-before the mends of the scale-out port events and the register handshake;
-runs 027 and 028 have no release yet. The figures below name the run whose
+whole runs in both modes on them, and flat timing across the hierarchy
+passes in both modes at SS and FF. The latest release, release 1.0 (commit
+3c8e3dc), holds the earlier slice and top of runs 024 and 025, before the
+mends of the scale-out port events and the register handshake; runs 027
+and 029 have no release yet. The figures below name the run whose
 layout gave them. Where a figure has not been measured on these layouts,
 the text says so.
 
@@ -50,7 +50,7 @@ buffers and the register port.
 -----------
 
 Every signal pin lies on the outline. The following table gives the pin
-groups by edge, as the abstract of run 028 places them. Positions are pin
+groups by edge, as the abstract of run 029 places them. Positions are pin
 centres along the edge, from the south-west corner.
 
 ==============================  =====  =====  =====  ========================
@@ -115,11 +115,11 @@ shares and the latest figures of the sign-off's IR check.
 Level      Share    At 0.7 V   Latest figure
 =========  =======  =========  =========================================
 slice      0.7%     4.9 mV     0.61% VDD, 0.59% VSS (run 027)
-top        1.8%     12.6 mV    1.44% VDD, 1.25% VSS (run 028)
+top        1.8%     12.6 mV    1.50% VDD, 1.33% VSS (run 029)
 =========  =======  =========  =========================================
 
-Over both levels the drop is 2.05% on VDD and 1.85% on VSS, against 2.5%
-(the targets script on the sign-off reports of runs 027 and 028). The top's
+Over both levels the drop is 2.10% on VDD and 1.92% on VSS, against 2.5%
+(the targets script on the sign-off reports of runs 027 and 029). The top's
 worst point on each rail lies in a west link strip, among the hold buffers
 before the slices' pins. The analysis counts each slice with its own run's
 power and each staging SRAM at 3 mW (section 8).
@@ -154,7 +154,7 @@ chip's clock tree must reach each clock pin earlier than the neighbouring
 registers by about the arrival in the following table. Each figure is the
 arrival at the register next to the mean, read by the hand-off sessions on
 the final layouts with extracted wires, one corner a session (section 9):
-the top's on run 028, the slice's on run 027 for a slice on its own. The
+the top's on run 029, the slice's on run 027 for a slice on its own. The
 top's tree already allows for the slice's.
 
 ==========  =========  ============  ============  ============  ============
@@ -276,7 +276,7 @@ into it outside the engine.
 Every flop is a scan flop with only an inverting output, and clock gates
 take their test enable from ``scan_en``. Each chain stays within one clock
 domain. The following table gives the chains as the final stages of runs 027
-and 028 traced them, and the scan flush of every chain passed on their
+and 029 traced them, and the scan flush of every chain passed on their
 netlists. Polarity is counted from the scan input to the scan output of the
 level that holds the chain.
 
@@ -418,14 +418,14 @@ pins       every slice pin that the top's DEF wires        a slice pin moved by 
 ------------------
 
 The following table gives the state of the views on the final layouts,
-slice run 027 and top run 028, as ``make handoff`` built and checked them.
-A clean checkout of commit 664b823 rebuilt both layouts and every view with
-``make signoff-build`` in 21 minutes, the same DEF, netlist and GDS as runs
-027 and 028 byte for byte, and the committed views compared equal in both
+slice run 027 and top run 029, as ``make handoff`` built and checked them.
+A clean checkout of commit f892a15 rebuilt both layouts and every view with
+``make signoff-build`` in 17 minutes, the same DEF, netlist and GDS as runs
+027 and 029 byte for byte, and the committed views compared equal in both
 levels' sign-off runs.
 
 =====================  ===============================  ===================================
-View                   Slice, run 027                   Top, run 028
+View                   Slice, run 027                   Top, run 029
 =====================  ===============================  ===================================
 GDS, netlist           built                            built
 abstract               built, check passed              built, check passed (6,352 signal
@@ -447,10 +447,10 @@ and 369.2 ps at SS, TT and FF for the slice and 1,680.3, 1,182.9 and
 ================
 
 - Both levels give SIGNOFF PASS in whole runs on the final layouts (slice
-  run 027, top run 028), but flat timing across the hierarchy misses hold
-  at func FF by 3.2 ps on five ``link_rx_data`` bits into u_slice0 and
-  u_slice4 (``signoff/pending``). Setup at func SS (+19.4 ps) and the shift
-  mode are met. No release holds these layouts.
+  run 027, top run 029), and flat timing across the hierarchy passes at
+  SS and FF in both modes. The thinnest margin is hold at func FF on
+  ``link4_rx_data[153]`` into u_slice4, +5.7 ps. No release holds these
+  layouts.
 - A scale-out port moves less than one beat a cycle (section 6.3).
 - The timing views cover the functional mode only. The shift mode has
   constraints but no timing view.
@@ -464,8 +464,6 @@ and 369.2 ps at SS, TT and FF for the slice and 1,680.3, 1,182.9 and
 11. Open items
 ==============
 
-The sign-off's pending list holds three rows for the final layouts: the
-flat hold miss of section 10, the scale-out ports' rate, and the slice's
-routed utilization of 51.47% against 52% +/- 0.51%. A top layout with the
-ECO stage's hold aim at 14 ps meets flat timing in the functional mode but
-has no whole sign-off run yet.
+The sign-off's pending list holds two rows for the final layouts: the
+scale-out ports' rate, and the slice's routed utilization of 51.47% against
+52% +/- 0.51%.

@@ -27,3 +27,4 @@ run,date,level,stage reached,WNS ns,TNS ns,hold ns,overflow,DRC count,area um2,c
 026,2026-12-27 05:13,age_top,sign-off (PASS; slice clock lead at the bare insertion; hold repair without padding; whole run in a clean checkout of a43d692),0.0102,0.000,0.0055,0,0,8152.1,166af5f
 027,2026-12-27 19:28,age_slice,sign-off (PASS; cfg_drop for the port drop; utilization 51.47% below 52 +/- 0.51%),0.0454,0.000,0.0111,0,0,5480.9,5fbe88c
 028,2026-12-27 19:41,age_top,final (port-event and handshake mends on slice run 027; flat hold at func FF -3.2 ps),0.0092,0.000,0.0072,0,0,8182.4,f1fdefa
+029,2026-12-28 01:13,age_top,sign-off (PASS; ECO hold aim 17 ps at the slices' receive pins on the route of run 028; flat timing passes),0.0092,0.000,0.0072,0,0,8216.8,22a4635

@@ -17,7 +17,7 @@ age_slice,wire_length_um,566600
 age_top,bench_block_cycles,256
 age_top,bench_scale_out_buffer_max,8
 age_top,bench_segment_pool_max,11
-age_top,cell_area_um2,7744.33
+age_top,cell_area_um2,7778.72
 age_top,core_area_um2,261483
 age_top,die_area_um2,261483
 age_top,die_aspect,0.88254
@@ -26,8 +26,8 @@ age_top,exceptions,18
 age_top,hold_slack_ns,0.007201
 age_top,max_delays_ns,2.8824
 age_top,period_ns,0.9412
-age_top,power_mw,558.537
+age_top,power_mw,558.674
 age_top,setup_slack_ns,0.008901
 age_top,synth_cells,24208
 age_top,timed_endpoints,59272
-age_top,wire_length_um,1.69778e+06
+age_top,wire_length_um,1.69876e+06
